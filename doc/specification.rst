@@ -1,0 +1,435 @@
+.. ===========================================================================
+.. specification.rst
+.. Barcoo-VFU functional and implementation specification
+.. ===========================================================================
+
+=======================================
+Barcoo-VFU Voxel Fusion Unit
+=======================================
+
+1. Function
+===========
+
+Barcoo-VFU fuses per-pixel semantic class evidence and depth into a sparse
+voxel map held on chip. Each input beat carries two pixels or one frame
+header. Every pixel is lifted into the vehicle frame, its hit voxel takes the
+pixel's 15 class log-likelihoods, and up to seven voxels in front of the hit
+along the ray take the free-class increment. Voxels are stored in bricks of
+2 x 2 x 2 voxels, found through a bijective hash of the brick coordinate. Each
+voxel holds 15 clamped 8-bit log-odds and the index of the largest of them.
+
+The block is built as one top level (``vfu_top``) and eight copies of one
+hardened slice (``vfu_slice``). The top lifts, hashes, coalesces and
+dispatches the updates, merges the results in input order and holds the
+registers. Each slice owns one eighth of the brick space, its brick table and
+its eight payload banks.
+
+All geometry is in voxel units. Fixed-point values are given below as a
+width and the weight of their least significant bit (LSB). ``>>>`` is an
+arithmetic shift right (floor), and every product is exact.
+
+2. Number formats
+=================
+
+2.1 Pixel
+---------
+
+A pixel beat (``pix_tuser`` = 0) carries two pixels, pixel 0 in
+``pix_tdata[159:0]`` and pixel 1 in ``pix_tdata[319:160]``. The fields of one
+pixel are listed below.
+
+=========== ========= ========================================================
+Bits        Field     Format
+=========== ========= ========================================================
+119:0       evidence  15 signed 8-bit log-likelihoods, class c in [8c+7:8c]
+135:120     depth     unsigned 16 bits, LSB 2^-8 voxel; 0 means no return
+147:136     u         unsigned 12-bit column, pixels
+159:148     v         unsigned 12-bit row, pixels
+=========== ========= ========================================================
+
+2.2 Frame header
+----------------
+
+A header beat (``pix_tuser`` = 1) carries the camera intrinsics and pose of
+the frame that follows. Its fields are listed below.
+
+=========== ========= ========================================================
+Bits        Field     Format
+=========== ========= ========================================================
+143:0       R         rotation, r_ij in [16(3i+j)+15:16(3i+j)], signed 16 bits,
+                      LSB 2^-14, row i is the output axis (x, y, z)
+215:144     t         translation, t_i in [144+24i+23:144+24i], signed 24 bits,
+                      LSB 2^-10 voxel
+231:216     ifx       1/fx, unsigned 16 bits, LSB 2^-20 per pixel
+247:232     ify       1/fy, unsigned 16 bits, LSB 2^-20 per pixel
+263:248     cx        principal point column, unsigned 16 bits, LSB 2^-4 pixel
+279:264     cy        principal point row, unsigned 16 bits, LSB 2^-4 pixel
+295:280     frame     frame number, echoed in the header's result beat
+319:296     reserved  ignored
+=========== ========= ========================================================
+
+2.3 Per-frame coefficients
+--------------------------
+
+For each header the block folds the intrinsics into the rotation. With
+``sat16`` saturating to a signed 16-bit value, for each axis i:
+
+* ``a_i = sat16((r_i0 * ifx) >>> 12)``, LSB 2^-22
+* ``b_i = sat16((r_i1 * ify) >>> 12)``, LSB 2^-22
+* ``c_i = sat16((r_i2 >>> 1) - ((cx * a_i) >>> 13) - ((cy * b_i) >>> 13))``,
+  LSB 2^-13
+
+2.4 Ray, hit point and carve samples
+------------------------------------
+
+For a pixel (u, v) with depth d, for each axis i:
+
+* ray ``q_i = sat16((u * a_i + v * b_i + (c_i <<< 9)) >>> 9)``, LSB 2^-13
+* hit point ``p_i = t_i + ((d * q_i) >>> 11)``, 26-bit signed, LSB 2^-10
+* carve sample k: ``s_i(k) = p_i - ((k * q_i) >>> 3)``, LSB 2^-10
+* voxel of a point: ``w_i = point_i >>> 10``
+
+A point lies in the map window when 0 <= w_x < 4096, 0 <= w_y < 4096 and
+0 <= w_z < 512. Carve sample k (1 <= k <= N, N from the CARVE register) is
+taken only when d >= (k + 1) * 256, that is while d - k is at least one
+voxel. A taken sample is dropped when its voxel equals the hit voxel or the
+voxel of sample k - 1 (sample 0 is the hit point), and when it lies outside
+the window. A pixel with depth 0 gives no hit and no samples. A hit outside
+the window is not applied and the pixel's result is flagged as dropped; its
+samples are still taken.
+
+After a core reset the block has no pose until a header arrives. Pixel beats
+accepted before the first header after a reset update nothing, and every
+pixel in them with a depth other than 0 is flagged as dropped.
+
+2.5 Voxel key and brick hash
+----------------------------
+
+The voxel key is 33 bits: ``key[2:0]`` is the position in the brick
+``{w_z[0], w_y[0], w_x[0]}``, ``key[13:3]`` is bx = ``w_x[11:1]``,
+``key[24:14]`` is by = ``w_y[11:1]`` and ``key[32:25]`` is bz = ``w_z[8:1]``.
+
+The hash maps the 30-bit brick coordinate one to one onto a slice, a set and
+a tag. It first mixes the coordinates so that neighbouring bricks along any
+axis or diagonal fall in different lanes:
+
+* ``m = (bx + 5 * by + 9 * bz) mod 2048``
+* slice ``= m[2:0]``, home lane ``= m[3]``
+* set ``= {m[6:4], by[3:0]}``
+* tag ``= {m[3], m[10:7], by[10:4], bz[7:0]}`` (20 bits, bit 19 is the home lane)
+
+The inverse, used by a slice to recover the coordinate of a brick it
+allocates, is ``by = {tag[15:8], set[3:0]}``, ``bz = tag[7:0]``,
+``m = {tag[18:15], set[6:4], tag[19], slice}`` and
+``bx = (m - 5 * by - 9 * bz) mod 2048``.
+
+2.6 Voxel word
+--------------
+
+Payload bank b (0 to 7) holds voxel position b of each of the slice's 256
+bricks. A voxel word is 128 bits.
+
+=========== ========= ========================================================
+Bits        Field     Format
+=========== ========= ========================================================
+119:0       logodds   15 signed 8-bit log-odds, class c in [8c+7:8c]
+123:120     label     index of the largest log-odds, lowest index on a tie
+127:124     coord     bits [4b+3:4b] of {2'b00, bz, by, bx} in bank b
+=========== ========= ========================================================
+
+2.7 Result beat
+---------------
+
+Each input beat gives one result beat, in input order. ``res_tlast`` and
+``res_tuser`` copy the input beat's ``pix_tlast`` and ``pix_tuser``. A
+header's result beat carries the frame number in ``res_tdata[15:0]`` and
+zeros above. A pixel beat carries pixel 0's record in ``res_tdata[47:0]`` and
+pixel 1's in ``res_tdata[95:48]``.
+
+=========== ========= ========================================================
+Bits        Field     Meaning
+=========== ========= ========================================================
+32:0        key       voxel key of the hit; 0 unless valid is 1
+36:33       label     label of the hit voxel after its update
+44:37       value     log-odds of that label after the update, signed
+45          valid     the hit updated the map
+46          fresh     the update allocated the hit's brick
+47          dropped   the depth was not 0 but the hit was not applied
+=========== ========= ========================================================
+
+2.8 Eviction record
+-------------------
+
+An evicted brick leaves as exactly eight 128-bit beats on ``evict_data``,
+the voxel words of banks 0 to 7 in that order, with ``evict_last`` on the
+eighth. The brick coordinate is the concatenation of the coord fields.
+
+3. Map update
+=============
+
+3.1 Update
+----------
+
+Within one beat the block forms the updates in this order: pixel 0's hit,
+pixel 1's hit, pixel 0's samples in order of k, pixel 1's samples in order of
+k. Updates with equal voxel keys are coalesced into the first of them. A
+coalesced update carries a mask of the pixels whose hit it holds and the
+number of carve samples that it holds (0 to 2).
+
+An update adds to class c the increment ``e_c``: the sum of the evidence of
+the pixels in its mask, plus the carve count times FREE_STEP when c is
+FREE_CLASS. The sum is formed exactly (11 bits), then
+``L_c = min(max(L_c + e_c, CLAMP_LOW), CLAMP_HIGH)``. Then the label is
+recomputed. The increments and clamp bounds in force are those of the
+snapshot applied at the last header (section 8.3); they travel with every
+beat.
+
+3.2 Bricks
+----------
+
+A key whose brick is not resident allocates a brick. The new brick starts
+with all log-odds 0, label 0 and its coordinate bits, and then takes the
+update. A brick leaves the map only by eviction (section 6) or by a core
+reset, which empties the map without eviction. The map holds at most 256
+bricks in each slice, 2,048 in all. An evicted brick's data is exactly the
+result of the updates that it took since it was allocated, in order.
+
+3.3 Results
+-----------
+
+The result for a pixel with a valid hit shows the hit voxel's label and the
+log-odds of that label after the coalesced update that holds the hit, that
+is after every earlier update to that voxel. When both pixels of a beat hit
+one voxel, both records show the same values and both are flagged fresh if
+the update allocated the brick.
+
+4. Pipeline and latency
+=======================
+
+4.1 Latency
+-----------
+
+The latency of a beat is counted from the clock edge that accepts it on the
+pixel port to the first edge at which its result beat is valid on the result
+port. For a beat that meets no stall event (section 5) the latency is at most
+27 cycles. The pipeline is planned as listed below, with k the column of the
+slice (0 at the west).
+
+============================================== ========
+Step                                           Cycles
+============================================== ========
+Input register, ray, hit point, samples        6
+Hash, coalesce, dispatch                       5
+Forward path to column k                       k + 1
+Lane queue, probe, bank read, add, argmax      6
+Result path from column k to the east region   4 - k
+Reorder buffer and output register             2
+Total                                          24
+============================================== ========
+
+A beat whose hit waits behind at most two earlier updates in its lane queue
+is counted as not stalled, and can take up to two more cycles.
+
+5. Stall events
+===============
+
+A stall holds the whole front end: ``pix_tready`` is low and every stage
+west of dispatch keeps its contents. The events listed below stall the front
+end or delay a beat. A beat that meets any of them is excluded from the
+latency bound.
+
+======================== ====================================================
+Event                    Where
+======================== ====================================================
+no snapshot              after a core reset, until the snapshot arrives
+no credit                a lane of the beat lacks queue credit
+split                    a lane would take more than four updates
+backlog                  a hit would wait behind more than two updates
+coefficients             the coefficient engine after a header
+reorder full             the reorder buffer holds 32 beats
+result back-pressure     ``res_tready`` low with a result ready
+eviction back-pressure   ``evict_ready`` low, reaching a slice's buffer
+bank conflict            two lanes or the evictor on one bank in one cycle
+set conflict             a miss into a full set waits for its eviction
+empty pool               a miss finds no free brick
+flush                    a slice evicts every resident brick
+======================== ====================================================
+
+6. Brick table protocol
+=======================
+
+Each lane of a slice has its own copy of the brick table, 128 sets of four
+32-bit ways in two 1R1W macros (ways 0 and 1, ways 2 and 3). A way holds a
+valid bit, the 20-bit tag, an 8-bit brick pointer and 3 reserved bits. Both
+copies always hold the same contents. Only the allocator writes them, with
+one masked write to both copies.
+
+The home lane of a brick never changes, so every update to one voxel passes
+through one lane in order. A lane probes its copy, compares the four tags,
+and also compares against its own allocations that the allocator has not yet
+reported visible. A miss into a set with an invalid way takes the lane's
+reserved free brick at once. The new brick is initialized by writing the
+zero word with its coordinate bits to all eight banks through the bank write
+buffers, which forward it to later reads.
+
+A miss into a full set evicts the set's first way whose reference bit is
+clear. When all four bits are set they are cleared and the way after the
+set's last victim is taken. The lane stalls until the victim has been read
+for eviction. The sweeper keeps four free bricks in reserve; it clears
+reference bits as it passes and takes a brick only when its bit is clear. A
+hit or an allocation sets the reference bit.
+
+Every victim is handled the same way. Its way is invalidated through its
+back-pointer, the evictor waits until no update in either lane, the
+write-back stage or a write buffer holds the brick, and then reads the eight
+words over idle bank cycles and queues them for eviction. A flush marker
+evicts every resident brick after the updates ahead of it.
+
+7. Partition interface
+======================
+
+7.1 Slice ports
+---------------
+
+The slices form two rows of four, fed from the west: ``u_slice0`` to
+``u_slice3`` in the north row and ``u_slice4`` to ``u_slice7`` in the south
+row. Every data signal between partitions joins neighbours and is registered
+at its source. The ports of ``vfu_slice`` are listed below. Widths use the
+sizes of the shared package (RECORD_W, RESULT_W and SLOTS = 8).
+
+================ ====== ========== ==========================================
+Port             Dir    Width      Meaning
+================ ====== ========== ==========================================
+clk              in     1          core clock
+scan_en          in     1          scan shift enable
+scan_in          in     4          scan chain inputs
+scan_out         out    4          scan chain outputs
+slice_id         in     3          tied slice number
+reset_in         in     1          core reset from the west, active high
+reset_out        out    1          registered reset to the east
+record_in        in     RECORD_W   beat record from the west
+record_out       out    RECORD_W   registered beat record to the east
+result_in        in     8 slots    result slots from the west
+result_out       out    8 slots    registered result slots to the east
+credit_in        in     8          credit slots from the east
+credit_out       out    8          registered credit slots to the west
+evict_in_data    in     128        eviction stream from the west
+evict_in_valid   in     1
+evict_in_last    in     1
+evict_in_ready   out    1
+evict_out_data   out    128        eviction stream to the east, registered
+evict_out_valid  out    1
+evict_out_last   out    1
+evict_out_ready  in     1
+================ ====== ========== ==========================================
+
+7.2 Forward path
+----------------
+
+A slice registers ``record_in`` into ``record_out`` every cycle and keeps the
+updates whose slice field equals ``slice_id``. Lane l of the slice takes the
+updates whose tag bit 19 equals l, in index order, at most four in one
+record. A record with ``flush`` set carries no updates.
+
+7.3 Result and credit slots
+---------------------------
+
+A slot is a ``result_t``. A slice places its own lanes' results in slots 0
+(lane 0) and 1 (lane 1) of ``result_out`` and moves input slots 0 to 5 to
+output slots 2 to 7, so that no two sources ever share a slot. At the east
+end slot ``2(3-k)+l`` carries lane l of column k.
+
+Credits move west the same way: a slice places one bit for each lane that
+released a queue entry in bits 0 and 1 of ``credit_out`` and moves
+``credit_in[5:0]`` to ``credit_out[7:2]``. At the west end bit ``2k+l``
+belongs to lane l of column k. After a reset a slice clears its tables in
+128 cycles and then returns 16 credits to each lane, one a cycle.
+
+7.4 Slice timing
+----------------
+
+A hit update whose record is on ``record_in`` in cycle T, and whose lane
+queue is empty, has its result on ``result_out`` in cycle T + 7 at the
+latest.
+
+8. Clocks, resets and modes
+===========================
+
+8.1 Clocks
+----------
+
+The core clock ``clk`` runs at 1.45 GHz (period 0.6896 ns) and the fabric
+clock ``hclk`` at 400 MHz (2.5 ns). They are asynchronous. In the shift mode
+both ports carry a 200 MHz shift clock.
+
+8.2 Resets
+----------
+
+``rst_n`` and ``hresetn`` assert asynchronously. Each passes through a
+two-flop reset synchronizer with asynchronous clear in its own domain,
+followed by two flops without a reset, whose output is the synchronous reset
+of the domain. The core reset reaches each slice through one register in
+every slice of the row.
+
+* ``rst_n`` must stay low for at least 16 ``clk`` cycles.
+* ``hresetn`` must stay low for at least 8 ``hclk`` cycles.
+
+A reset of ``clk`` alone empties the map without eviction, clears the
+pipeline and the reorder buffer, keeps the registers, and requests a fresh
+snapshot. A reset of ``hclk`` alone returns the registers to their defaults
+and leaves the core running with its last snapshot. No port accepts a
+transfer while the logic behind it is in reset.
+
+8.3 Configuration snapshot
+--------------------------
+
+The configuration reaches the core as a snapshot under a four-phase request
+and acknowledge handshake through two-flop synchronizers. The data comes
+from an ``hclk`` holding register that ``hresetn`` does not clear, and the
+request falls only after the acknowledge. A transfer starts on a write of
+CTRL.COMMIT or CTRL.FLUSH, or when the core asks for a snapshot after its
+reset. The core applies a new snapshot at the next header beat, so a frame
+never mixes two configurations; a flush flag in it takes effect at once.
+Status counters are read through a second handshake of the same kind.
+
+8.4 Modes
+---------
+
+There are two modes, func and shift. In shift both clock ports carry the
+shift clock and ``scan_en`` is 1. Every flop is a scan flop except those of
+the two reset synchronizers. Each slice has four chains and the top has six
+``clk`` chains and two ``hclk`` chains of its own, 40 in all.
+
+9. Registers
+============
+
+The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Registers are 32 bits and
+word aligned, and writes honour the byte lanes that ``ahb_hsize`` and the low
+address bits select. Unmapped addresses read 0 and ignore writes. Every
+response is OKAY. Reads of the status counters wait (``ahb_hreadyout`` low)
+until the value has crossed from the core clock domain. While the register
+file is in reset ``ahb_hreadyout`` is low.
+
+======= ============= ==== ========== =========================================
+Offset  Name          Acc  Reset      Fields
+======= ============= ==== ========== =========================================
+0x000   CTRL          W    0          [0] COMMIT: start a snapshot transfer;
+                                      [1] FLUSH: start one with the flush flag
+0x004   STATUS        R    0          [0] BUSY: a transfer is in progress;
+                                      [1] PENDING: a commit waits for it
+0x008   CARVE         RW   0x0000_0807 [2:0] N, carve samples (0 to 7);
+                                      [7:4] FREE_CLASS; [15:8] FREE_STEP, signed
+0x00C   CLAMP         RW   0x0000_7F80 [7:0] CLAMP_LOW, signed;
+                                      [15:8] CLAMP_HIGH, signed
+0x020   BEATS         R    0          pixel beats accepted
+0x024   HEADERS       R    0          header beats accepted
+0x028   OUTSIDE       R    0          hits and samples dropped outside the window
+0x02C   EVICTIONS     R    0          bricks evicted
+0x030   STALLS        R    0          cycles with ``pix_tvalid`` high and
+                                      ``pix_tready`` low
+======= ============= ==== ========== =========================================
+
+A write of COMMIT or FLUSH while a transfer is in progress is held as
+PENDING and starts a new transfer, with the register values of that moment,
+when the current one ends. The core's counters are 32 bits, wrap, and are
+cleared by the core reset.
