@@ -95,7 +95,7 @@ taken only when d >= (k + 1) * 256, that is while d - k is at least one
 voxel. A taken sample is dropped when its voxel equals the hit voxel or the
 voxel of sample k - 1 (sample 0 is the hit point), and when it lies outside
 the window. A pixel with depth 0 gives no hit and no samples. A hit outside
-the window is not applied and the pixel's result is flagged as dropped; its
+the window is not applied, and the pixel's result is flagged as dropped. Its
 samples are still taken.
 
 After a core reset the block has no pose until a header arrives. Pixel beats
@@ -119,7 +119,7 @@ axis or diagonal fall in different lanes:
 * tag ``= {m[3], m[10:7], by[10:4], bz[7:0]}`` (20 bits, bit 19 is the home lane)
 
 The inverse, used by a slice to recover the coordinate of a brick it
-allocates, is ``by = {tag[15:8], set[3:0]}``, ``bz = tag[7:0]``,
+allocates, is ``by = {tag[14:8], set[3:0]}``, ``bz = tag[7:0]``,
 ``m = {tag[18:15], set[6:4], tag[19], slice}`` and
 ``bx = (m - 5 * by - 9 * bz) mod 2048``.
 
@@ -178,11 +178,12 @@ number of carve samples that it holds (0 to 2).
 
 An update adds to class c the increment ``e_c``: the sum of the evidence of
 the pixels in its mask, plus the carve count times FREE_STEP when c is
-FREE_CLASS. The sum is formed exactly (11 bits), then
+FREE_CLASS (a FREE_CLASS of 15 selects no class, so carve samples then
+change nothing). The sum is formed exactly (11 bits), then
 ``L_c = min(max(L_c + e_c, CLAMP_LOW), CLAMP_HIGH)``. Then the label is
 recomputed. The increments and clamp bounds in force are those of the
-snapshot applied at the last header (section 8.3); they travel with every
-beat.
+snapshot applied at the last header (section 8.3), and they travel with
+every beat.
 
 3.2 Bricks
 ----------
@@ -275,7 +276,7 @@ buffers, which forward it to later reads.
 A miss into a full set evicts the set's first way whose reference bit is
 clear. When all four bits are set they are cleared and the way after the
 set's last victim is taken. The lane stalls until the victim has been read
-for eviction. The sweeper keeps four free bricks in reserve; it clears
+for eviction. The sweeper keeps four free bricks in reserve. It clears
 reference bits as it passes and takes a brick only when its bit is clear. A
 hit or an allocation sets the reference bit.
 
@@ -389,7 +390,8 @@ from an ``hclk`` holding register that ``hresetn`` does not clear, and the
 request falls only after the acknowledge. A transfer starts on a write of
 CTRL.COMMIT or CTRL.FLUSH, or when the core asks for a snapshot after its
 reset. The core applies a new snapshot at the next header beat, so a frame
-never mixes two configurations; a flush flag in it takes effect at once.
+never mixes two configurations. A flush flag in the snapshot takes effect at
+once.
 Status counters are read through a second handshake of the same kind.
 
 8.4 Modes
@@ -410,26 +412,276 @@ response is OKAY. Reads of the status counters wait (``ahb_hreadyout`` low)
 until the value has crossed from the core clock domain. While the register
 file is in reset ``ahb_hreadyout`` is low.
 
-======= ============= ==== ========== =========================================
-Offset  Name          Acc  Reset      Fields
-======= ============= ==== ========== =========================================
-0x000   CTRL          W    0          [0] COMMIT: start a snapshot transfer;
-                                      [1] FLUSH: start one with the flush flag
-0x004   STATUS        R    0          [0] BUSY: a transfer is in progress;
-                                      [1] PENDING: a commit waits for it
+======= ============= ==== =========== ========================================
+Offset  Name          Acc  Reset       Fields
+======= ============= ==== =========== ========================================
+0x000   CTRL          W    0           [0] COMMIT: start a snapshot transfer;
+                                       [1] FLUSH: start one with the flush flag
+0x004   STATUS        R    0           [0] BUSY: a transfer is in progress;
+                                       [1] PENDING: a commit waits for it
 0x008   CARVE         RW   0x0000_0807 [2:0] N, carve samples (0 to 7);
-                                      [7:4] FREE_CLASS; [15:8] FREE_STEP, signed
+                                       [7:4] FREE_CLASS; [15:8] FREE_STEP, signed
 0x00C   CLAMP         RW   0x0000_7F80 [7:0] CLAMP_LOW, signed;
-                                      [15:8] CLAMP_HIGH, signed
-0x020   BEATS         R    0          pixel beats accepted
-0x024   HEADERS       R    0          header beats accepted
-0x028   OUTSIDE       R    0          hits and samples dropped outside the window
-0x02C   EVICTIONS     R    0          bricks evicted
-0x030   STALLS        R    0          cycles with ``pix_tvalid`` high and
-                                      ``pix_tready`` low
-======= ============= ==== ========== =========================================
+                                       [15:8] CLAMP_HIGH, signed
+0x020   BEATS         R    0           pixel beats accepted
+0x024   HEADERS       R    0           header beats accepted
+0x028   OUTSIDE       R    0           hits and samples dropped outside the window
+0x02C   EVICTIONS     R    0           bricks evicted
+0x030   STALLS        R    0           cycles with ``pix_tvalid`` high and
+                                       ``pix_tready`` low
+======= ============= ==== =========== ========================================
 
 A write of COMMIT or FLUSH while a transfer is in progress is held as
 PENDING and starts a new transfer, with the register values of that moment,
 when the current one ends. The core's counters are 32 bits, wrap, and are
 cleared by the core reset.
+
+10. Floorplan and clocking
+==========================
+
+10.1 Partitions and outline
+---------------------------
+
+The block has two levels, ``vfu_top`` and ``vfu_slice``. The slice is
+hardened once and placed eight times, all in R0, with ``u_slice0`` to
+``u_slice3`` in the north row from west to east and ``u_slice4`` to
+``u_slice7`` in the south row. Slices are routed on M1 to M6 and the top on
+M1 to M7.
+
+The outline is set from the cell area of the first synthesis, at 54%
+utilization of a slice with its macros counted and a die 2.2 times as wide
+(west to east) as it is tall. The pins are fixed only after that. The
+plan's estimate is derived below. It rests on about 9,500 flops of named
+storage in each slice, and the measured figures replace it.
+
+====================== ============================ =========================
+Quantity               Derivation                   Plan estimate
+====================== ============================ =========================
+Payload banks          8 x 16.72 x 84.0 um          11,236 um2
+Table macros           4 x 8.36 x 33.6 um           1,124 um2
+Macros in a slice      sum of the two above         12,360 um2
+Standard cells         from the named storage       6,100 um2
+Slice                  (12,360 + 6,100) / 0.54      34,200 um2, 180 x 190 um
+Die height             2 x 190 + 12                 392 um
+Die width              2.2 x 392                    862 um
+Slice columns          4 x 180 + 3 x 12             756 um
+West and east regions  862 - 756                    106 um together
+====================== ============================ =========================
+
+The west region holds the input, lift, hash, coalesce and dispatch units,
+with the register file in its south-west corner. The east region holds the
+result merge and the eviction merge.
+
+10.2 Slice floorplan
+--------------------
+
+The eight banks of a slice stand in one row, 84 um tall, along its north
+edge. They form four mirrored pairs (MY and R0) whose pins face a shared
+channel of about 10 um, which holds the bank-side crossbar flops and hold
+buffers. The four pairs take about 174 um (4 x (2 x 16.72 + 10)) of the
+slice width. The logic band below the banks holds the forward, result and
+eviction paths near the west and east edges, and the lanes, the allocator
+and the four table macros between them. Banks are never stacked, because
+revision B leaves a slice about 178 um tall, too short for two banks and a
+logic band.
+
+10.3 Pins
+---------
+
+The signal pins of ``vfu_slice`` lie on its west and east edges at equal
+heights, so that every hop between neighbours is a straight wire across a
+12 um channel. Its supply pins are M6 straps.
+
+At the top the pixel pins lie on the west edge, the result pins on the east
+edge and the eviction pins at the east end of the north edge. The AHB-Lite,
+clock, reset and test pins lie on the south edge, the AHB-Lite pins with
+``hclk`` and ``hresetn`` at its west end and ``clk`` at the central vertical
+channel. West, east and south pins lie below 90% of the die height from the
+start (353 um of the estimated 392 um), so that revision B keeps their
+coordinates and layers. The north pins keep their order in revision B.
+
+10.4 Channels and clocks
+------------------------
+
+The channels between slices are 12 um wide. They hold no functional logic,
+but they do hold rows for the top's clock buffers, repeaters and boundary
+buffers.
+
+The ``clk`` tree is an H-tree whose root sits at the crossing of the central
+vertical and horizontal channels, fed from the ``clk`` pin at the south end
+of the central vertical channel. Slice clock pins and the port registers of
+the top are balanced to within 34 ps of their mean clock arrival, the window
+that applies to port registers at both levels, because every hop between
+slices runs register to register. ``hclk`` serves only the register file.
+Clock gates are integrated clock-gate cells behind a wrapper, with their
+test enable on ``scan_en``.
+
+``scan_en``, the scan chains of the slices and the core reset reach the
+slices through repeaters in the channels. The core reset then passes
+through one register in each slice of a row, like the beat records.
+
+10.5 Power grid and IR drop
+---------------------------
+
+Each slice carries its supply on M6 straps, which the M7 straps of the top
+join. The static IR-drop limit of 3% is shared out as 2% inside a slice and
+1% at the top, because the drops of the two levels add. The slice check uses
+2.5 mW for each payload bank and 1.2 mW for each table macro, 24.8 mW a
+slice.
+
+At the top each slice is an abstract, so the top's sign-off configuration
+carries it as a macro load of its total power on the workload, spread over
+its M6 supply pins. The plan estimates that power at 50 to 65 mW a slice
+(24.8 mW of macros and 25 to 40 mW of logic), 400 to 520 mW for the eight.
+The power measured on the workload replaces this estimate.
+
+10.6 Revision B
+---------------
+
+Revision B removes a strip of 6% of the die height (about 24 um) along the
+north edge. It keeps the die width and the south edge and lowers the north
+edge. Each slice row loses about 12 um, so a slice is about 178 um tall and
+its utilization rises to about 57.6% (18,460 / (180 x 178)), within the 65%
+allowed. The netlist stays frozen, and both levels are re-placed and
+re-routed with buffering and sizing only.
+
+11. Workload
+============
+
+11.1 Frames
+-----------
+
+The workload run drives the pixel input with raster-order frames of a
+synthetic scene, as a camera delivers them. Each frame starts with a header
+and sends its rows in order, two horizontally neighbouring pixels a beat,
+with ``pix_tlast`` on its last beat. The scene holds a ground plane and walls
+square to a map axis that the camera faces. Raster order matters because
+neighbouring pixels then fall in the same voxels for many beats, which loads
+single lanes far more than scattered pixels do. The camera moves between
+frames, so that the map fills and bricks are evicted. The registers keep
+their reset values, ``res_tready`` and ``evict_ready`` stay 1, and the run
+ends with a flush.
+
+11.2 Allocation rate
+--------------------
+
+The eviction port moves one brick in eight cycles. At 1.1 pixels a cycle it
+keeps up with at most 1 / (8 x 1.1) = 0.114 new bricks a pixel, so the
+workload must allocate fewer than 0.11 bricks a pixel. It must still evict,
+so that the figures include eviction traffic.
+
+11.3 Figures
+------------
+
+The run reports the figures listed below. Cycles are counted from the first
+accepted beat to the last, and every pixel beat counts as two pixels.
+
+====================== ================================================ =======
+Figure                 Definition                                       Limit
+====================== ================================================ =======
+pixels per lane cycle  pixels accepted per ``clk`` cycle, divided by    >= 0.55
+                       the number of lanes in a slice
+stall share            cycles with ``pix_tvalid`` = 1 and               \-
+                       ``pix_tready`` = 0, divided by cycles with
+                       ``pix_tvalid`` = 1
+split rate             pixel beats that dispatch splits into more than  \-
+                       one record, divided by pixel beats
+allocation rate        bricks allocated, divided by pixels accepted     < 0.11
+====================== ================================================ =======
+
+A split depends only on the updates of a beat, so the reference model gives
+the split rate. Because the run ends with a flush, the bricks allocated equal
+the final EVICTIONS count. The first figure is printed as
+``FIGURE pixels_per_lane_cycle``. The run also writes the switching activity
+that the power and IR-drop checks use.
+
+12. Resets at the ports
+=======================
+
+The table below gives the state of each port during a reset of one domain
+alone and in the cycles after its release. Edges are counted on the port's
+own clock from the fall of the reset pin. A reset reaches the flops of its
+domain through the synchronizer and its two further flops, and the core
+reset reaches the east region through the slices of a row, so the outputs
+change a few edges after the pin. Section 8.2 gives what each reset does
+inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 18 18
+
+   * - Port
+     - During ``rst_n``
+     - After ``rst_n``
+     - During ``hresetn``
+     - After ``hresetn``
+   * - ``pix_tready``
+     - 0 from the third edge at the latest. Beats accepted after the fall
+       of ``rst_n`` are lost without results.
+     - 0 until the core holds a snapshot and every lane has credit, no
+       earlier than 128 cycles after the release. Pixel beats before the
+       first header are dropped (section 2.4).
+     - unaffected
+     - unaffected
+   * - other ``pix_*``
+     - ignored
+     - normal
+     - unaffected
+     - unaffected
+   * - ``res_tvalid``
+     - 0 from the eighth edge at the latest. Beats in flight get no result.
+     - 0 until the result of the first beat accepted after the release.
+     - unaffected
+     - unaffected
+   * - ``evict_valid``
+     - 0 from the eighth edge at the latest. A brick can end before
+       ``evict_last``, and resident bricks are lost without eviction.
+     - 0 until a brick allocated after the release is evicted.
+     - unaffected
+     - unaffected
+   * - ``res_tdata``, ``res_tlast``, ``res_tuser``, ``evict_data``,
+       ``evict_last``
+     - no meaning while the valid is 0
+     - no meaning while the valid is 0
+     - unaffected
+     - unaffected
+   * - ``res_tready``, ``evict_ready``
+     - ignored
+     - normal
+     - unaffected
+     - unaffected
+   * - ``ahb_hreadyout``
+     - 1, except that a status counter read waits until the core has left
+       reset
+     - normal
+     - 0 from the third edge at the latest (section 9)
+     - 0 until the register file has left reset, at the sixth edge after
+       the release at the latest. A transfer whose address phase falls in
+       that time is held and then completed.
+   * - ``ahb_hrdata``
+     - registers read normally
+     - counters read 0 plus the events since the release
+     - no meaning
+     - CTRL, STATUS, CARVE and CLAMP read their reset values, and the
+       counters keep their counts
+   * - ``ahb_hresp``
+     - 0
+     - 0
+     - 0
+     - 0
+   * - other ``ahb_*``
+     - normal
+     - normal
+     - ignored
+     - normal
+   * - ``scan_out``
+     - not reset, no meaning in the functional mode
+     - no meaning
+     - not reset
+     - no meaning
+
+When both resets overlap, the core requests its snapshot only once the
+register file has left reset, so ``pix_tready`` stays 0 until then and the
+core takes the reset values of CARVE and CLAMP. The outcome of a reset that
+meets a snapshot transfer or a status read is listed with the other requests
+that meet, in section 5 of the Barcoo-VFU Interface.
