@@ -1,0 +1,264 @@
+// ---------------------------------------------------------------------------
+// vfu_coefficients.sv
+// Per-frame ray coefficients and configuration sets
+// ---------------------------------------------------------------------------
+
+module vfu_coefficients (
+  input  logic                  clk,
+  input  logic                  reset,
+
+  // Header in the input register
+  input  logic                  header_valid,
+  input  logic [295:0]          header,
+  input  logic                  header_clear,
+  input  logic                  header_leave,
+  output logic                  ready,
+
+  // Configuration snapshot
+  // snap_load is left unused. The snapshot stays on snap_* until the next
+  // one arrives, and every header applies what is there, which is the same
+  // as applying a new snapshot at the next header.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  snap_load,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [2:0]            snap_carve_n,
+  input  logic [3:0]            snap_free_class,
+  input  logic [7:0]            snap_free_step,
+  input  logic [7:0]            snap_clamp_low,
+  input  logic [7:0]            snap_clamp_high,
+
+  // Frame state
+  output logic                  parity,
+  output logic                  posed,
+  output logic [15:0]           frame,
+
+  // Ray coefficients of the current frame
+  output logic [2:0][15:0]      coef_a,
+  output logic [2:0][15:0]      coef_b,
+  output logic [2:0][15:0]      coef_c,
+
+  // Two sets, indexed by frame parity
+  output logic [1:0][2:0][23:0] translation,
+  output logic [1:0][2:0]       carve_n,
+  output logic [1:0][3:0]       free_class,
+  output logic [1:0][7:0]       free_step,
+  output logic [1:0][7:0]       clamp_low,
+  output logic [1:0][7:0]       clamp_high
+);
+
+  function automatic logic [15:0] saturate(input logic signed [31:0] value);
+    logic [15:0] result;
+    if (value > 32'sd32767) begin
+      result = 16'h7fff;
+    end else if (value < -32'sd32768) begin
+      result = 16'h8000;
+    end else begin
+      result = value[15:0];
+    end
+    return result;
+  endfunction
+
+  // Header fields
+  logic [2:0][2:0][15:0] rotation;
+  logic [15:0]           focal_x;
+  logic [15:0]           focal_y;
+  logic [15:0]           center_x;
+  logic [15:0]           center_y;
+
+  assign rotation = header[143:0];
+  assign focal_x  = header[231:216];
+  assign focal_y  = header[247:232];
+  assign center_x = header[263:248];
+  assign center_y = header[279:264];
+
+  // Sequencer
+  // The count walks {axis, step, digit}. Steps 0 to 3 form a, b and the two
+  // products of c, each from four 4-bit digits of the unsigned operand.
+  logic       busy;
+  logic [5:0] count;
+  logic [1:0] axis;
+  logic [1:0] step;
+  logic [1:0] digit;
+  logic       build;
+  logic       start;
+  logic       post_valid;
+  logic [1:0] post_axis;
+  logic [1:0] post_step;
+
+  assign axis  = count[5:4];
+  assign step  = count[3:2];
+  assign digit = count[1:0];
+  assign build = ~parity;
+  assign start = header_valid & header_clear & ~busy & ~ready & ~post_valid;
+
+  // Coefficients of the next frame
+  // Only the input register reads a, b and c, so the ray reads its own copy
+  // and no parity select sits in front of its multipliers.
+  logic [2:0][15:0] next_a;
+  logic [2:0][15:0] next_b;
+  logic [2:0][15:0] next_c;
+
+  // Operand select
+  // Axis 3 never occurs, and it is folded into axis 2 so that every read of a
+  // three-entry array stays in range.
+  logic [1:0][15:0]   rotation_row;
+  logic [15:0]        a_entry;
+  logic [15:0]        b_entry;
+  logic signed [15:0] multiplicand;
+  logic [15:0]        multiplier;
+
+  always_comb begin
+    case (axis)
+      2'd0: begin
+        rotation_row = rotation[0][1:0];
+        a_entry      = next_a[0];
+        b_entry      = next_b[0];
+      end
+      2'd1: begin
+        rotation_row = rotation[1][1:0];
+        a_entry      = next_a[1];
+        b_entry      = next_b[1];
+      end
+      default: begin
+        rotation_row = rotation[2][1:0];
+        a_entry      = next_a[2];
+        b_entry      = next_b[2];
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (step)
+      2'd0: begin
+        multiplicand = rotation_row[0];
+        multiplier   = focal_x;
+      end
+      2'd1: begin
+        multiplicand = rotation_row[1];
+        multiplier   = focal_y;
+      end
+      2'd2: begin
+        multiplicand = a_entry;
+        multiplier   = center_x;
+      end
+      default: begin
+        multiplicand = b_entry;
+        multiplier   = center_y;
+      end
+    endcase
+  end
+
+  // Digit multiply and accumulate, most significant digit first
+  logic signed [4:0]  nibble;
+  logic signed [19:0] digit_product;
+  logic signed [31:0] accumulator;
+  logic signed [31:0] sum;
+
+  assign nibble        = {1'b0, multiplier[4*(3-digit) +: 4]};
+  assign digit_product = 20'(multiplicand) * 20'(nibble);
+  assign sum           = (digit == 2'd0 ? 32'sd0 : accumulator <<< 4) + 32'(digit_product);
+
+  always_ff @(posedge clk) begin
+    if (busy) begin
+      accumulator <= sum;
+    end
+  end
+
+  // Product hand-off
+  // The finished product is folded into a, b or c in the first cycle of the
+  // next product, so its low twelve bits are never needed.
+  logic signed [19:0] product;
+  logic signed [21:0] partial;
+  logic signed [15:0] rotation_z;
+
+  always_ff @(posedge clk) begin
+    if (busy & (digit == 2'd3)) begin
+      product   <= sum[31:12];
+      post_axis <= axis;
+      post_step <= step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy       <= 1'b0;
+      count      <= 6'd0;
+      post_valid <= 1'b0;
+      ready      <= 1'b0;
+    end else begin
+      post_valid <= busy & (digit == 2'd3);
+      if (start) begin
+        busy  <= 1'b1;
+        count <= 6'd0;
+      end else if (busy) begin
+        busy  <= count != 6'd47;
+        count <= count + 6'd1;
+      end
+      if (post_valid & (post_axis == 2'd2) & (post_step == 2'd3)) begin
+        ready <= 1'b1;
+      end else if (header_leave) begin
+        ready <= 1'b0;
+      end
+    end
+  end
+
+  // Fold products into the set under construction
+  always_comb begin
+    case (post_axis)
+      2'd0:    rotation_z = rotation[0][2];
+      2'd1:    rotation_z = rotation[1][2];
+      default: rotation_z = rotation[2][2];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (post_valid) begin
+      case (post_step)
+        2'd0: next_a[post_axis] <= saturate(32'(product));
+        2'd1: next_b[post_axis] <= saturate(32'(product));
+        2'd2: partial <= 22'(rotation_z >>> 1) - 22'(product >>> 1);
+        default: next_c[post_axis] <= saturate(32'(partial) - 32'(product >>> 1));
+      endcase
+    end
+  end
+
+  // Apply the header
+  // Translation and configuration sets alternate by frame parity. A new set
+  // is started only when no older header is still in the lift pipeline, so
+  // the frame before the last one has fully left the set that is overwritten.
+  always_ff @(posedge clk) begin
+    if (header_leave) begin
+      coef_a             <= next_a;
+      coef_b             <= next_b;
+      coef_c             <= next_c;
+      translation[build] <= header[215:144];
+      carve_n[build]     <= snap_carve_n;
+      free_class[build]  <= snap_free_class;
+      free_step[build]   <= snap_free_step;
+      clamp_low[build]   <= snap_clamp_low;
+      clamp_high[build]  <= snap_clamp_high;
+    end
+  end
+
+  // Frame state
+  // Only one header can be between the input register and dispatch, so the
+  // frame number of the last header applied is the one that header echoes.
+  always_ff @(posedge clk) begin
+    if (header_leave) begin
+      frame <= header[295:280];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parity <= 1'b0;
+      posed  <= 1'b0;
+    end else begin
+      if (header_leave) begin
+        parity <= ~parity;
+        posed  <= 1'b1;
+      end
+    end
+  end
+
+endmodule
