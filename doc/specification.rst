@@ -250,7 +250,9 @@ coefficients             the coefficient engine after a header
 reorder full             the reorder buffer holds 32 beats
 result back-pressure     ``res_tready`` low with a result ready
 eviction back-pressure   ``evict_ready`` low, reaching a slice's buffer
-bank conflict            two lanes or the evictor on one bank in one cycle
+bank conflict            two lanes or the evictor on one bank in one cycle,
+                         or a full write buffer or pending initialization
+                         word closing a bank
 set conflict             a miss into a full set waits for its eviction
 empty pool               a miss finds no free brick
 flush                    a slice evicts every resident brick
@@ -351,7 +353,10 @@ belongs to lane l of column k. After a reset a slice clears its tables in
 
 A hit update whose record is on ``record_in`` in cycle T, and whose lane
 queue is empty, has its result on ``result_out`` in cycle T + 7 at the
-latest.
+latest. An update that misses and allocates a brick issues one cycle later,
+after its initialization has been accepted, so its result arrives in cycle
+T + 8. The block's bound of 27 cycles keeps three cycles in reserve, so such
+a beat still meets it.
 
 8. Clocks, resets and modes
 ===========================
