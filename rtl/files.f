@@ -17,6 +17,7 @@ rtl/mem/vfu_table_ram.sv
 // Slice
 rtl/slice/vfu_lane_queue.sv
 rtl/slice/vfu_probe.sv
+rtl/slice/vfu_free_pool.sv
 rtl/slice/vfu_allocator.sv
 rtl/slice/vfu_slice_lookup.sv
 rtl/slice/vfu_write_buffer.sv
