@@ -6,6 +6,9 @@
 package vfu_pkg;
 
   // Block sizes
+  // Lanes per slice is the sizing parameter, 1 or 2. One lane brings the
+  // slice nearest its planned cell count at the first synthesis.
+  localparam int LANES       = 1;
   localparam int COLUMNS     = 4;
   localparam int SLICES      = 8;
   localparam int CLASSES     = 15;
@@ -14,6 +17,8 @@ package vfu_pkg;
   localparam int SEQ_W       = 5;
   localparam int ROB_DEPTH   = 32;
   localparam int QUEUE_DEPTH = 16;
+  localparam int SIDE_DEPTH  = 8;
+  localparam int HIT_LIMIT   = 8;
 
   // Map geometry
   localparam int BRICKS      = 256;

@@ -7,7 +7,10 @@ module vfu_allocator
   import vfu_pkg::*;
   import vfu_lookup_pkg::*;
 #(
+  // LANES shadows the package constant so that a test can override it.
+  /* verilator lint_off VARHIDDEN */
   parameter int LANES = 2
+  /* verilator lint_on VARHIDDEN */
 ) (
   input  logic                                 clk,
   input  logic                                 reset,
@@ -18,8 +21,9 @@ module vfu_allocator
   output logic                                 write_valid,
   output logic                                 write_all,
   output logic [SET_W-1:0]                     write_set,
-  output logic [WAY_W-1:0]                     write_way,
+  output logic                                 write_half,
   output logic [31:0]                          write_word,
+  output logic [63:0]                          write_mask,
   output logic                                 prior_valid,
   output logic                                 prior_all,
   output logic [SET_W-1:0]                     prior_set,
@@ -133,6 +137,9 @@ module vfu_allocator
   // Eviction queue
   // ===========================================================================
 
+  // Victims enter the queue in the cycle of their table write, so a probe
+  // that compared against the old way has reached the issue register before
+  // the request can leave.
   logic [QUEUE_SLOTS-1:0][BRICK_W-1:0] queue;
   logic [1:0]                          queue_head;
   logic [1:0]                          queue_tail;
@@ -142,7 +149,7 @@ module vfu_allocator
   logic [BRICK_W-1:0]                  queue_push_brick;
   logic                                queue_pop;
 
-  assign queue_room          = queue_count != 3'(QUEUE_SLOTS);
+  assign queue_room          = queue_count + {2'd0, queue_push} < 3'(QUEUE_SLOTS);
   assign evict_request_brick = queue[queue_head];
   assign evict_request_valid = queue_count != 3'd0 &&
                                !allocation_holds(issue_valid, issue_brick, queue[queue_head]);
@@ -167,12 +174,107 @@ module vfu_allocator
   end
 
   // ===========================================================================
+  // Sweeper
+  // ===========================================================================
+
+  logic               deciding;
+  logic [8:0]         draining;
+  logic [BRICK_W-1:0] hand;
+  logic               sweep_on;
+  logic               hand_free_to_take;
+  logic               sweep_clear;
+  logic               sweep_take;
+  logic [BRICK_W-1:0] walk_brick;
+  logic               walk_take;
+  logic               walk_step;
+  logic               flush_start;
+
+  // The sweeper counts only the pool and the bricks draining into it, and
+  // never bricks held in a lane reserve. It rests in decision cycles.
+  assign sweep_on          = !clearing && !flushing && !deciding &&
+                             free_count + draining < 9'(RESERVE);
+  assign hand_free_to_take = live[hand] && !allocation_holds(hold_valid, hold_brick, hand);
+  assign sweep_clear       = sweep_on && hand_free_to_take && reference[hand];
+  assign sweep_take        = sweep_on && hand_free_to_take && !reference[hand] && queue_room;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush_done) begin
+      hand <= '0;
+    end else if (sweep_on && (sweep_take || !(hand_free_to_take && !reference[hand]))) begin
+      hand <= hand + 8'd1;
+    end
+  end
+
+  // ===========================================================================
+  // Request registers
+  // ===========================================================================
+
+  // A miss is taken in one cycle, its victim chosen in the next and the
+  // service decided in the third. No request is taken and the sweeper rests
+  // while a choice or decision is under way, so between the take and the
+  // decision only the sweeper's last drop, the hits and the table writes
+  // already started can change the set, and all three are folded in.
+  logic [LANES-1:0]                   look_valid;
+  logic [LANES-1:0]                   look_full;
+  logic [LANES-1:0][SET_W-1:0]        look_set;
+  logic [LANES-1:0][TAG_W-1:0]        look_tag;
+  logic [LANES-1:0][3:0]              look_way_valid;
+  logic [LANES-1:0][3:0][BRICK_W-1:0] look_brick;
+  logic [LANES-1:0][3:0]              look_held;
+  logic [LANES-1:0][3:0]              look_referenced;
+  logic [LANES-1:0][WAY_W-1:0]        look_last;
+  logic                               look_take;
+
+  logic [LANES-1:0] choice_valid;
+
+  assign deciding  = look_valid != '0 || choice_valid != '0;
+  assign look_take = !deciding && !clearing && !flushing;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      look_valid <= '0;
+    end else begin
+      look_valid <= look_take ? request_valid : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      look_full[l]      <= request_full[l];
+      look_set[l]       <= request_set[l];
+      look_tag[l]       <= request_tag[l];
+      look_way_valid[l] <= view_valid[l];
+      look_brick[l]     <= view_brick[l];
+      look_last[l]      <= last_victim[request_set[l]];
+      for (int w = 0; w < 4; w++) begin
+        logic referenced;
+        referenced = reference[view_brick[l][w]] && !(sweep_clear && hand == view_brick[l][w]);
+        for (int t = 0; t < LANES; t++) begin
+          referenced = referenced || (touch_valid[t] && touch_brick[t] == view_brick[l][w]);
+        end
+        look_held[l][w]       <= allocation_holds(hold_valid, hold_brick, view_brick[l][w]);
+        look_referenced[l][w] <= referenced;
+      end
+    end
+  end
+
+  // ===========================================================================
   // Victim choice per lane
   // ===========================================================================
 
+  // The set as seen at the choice adds the table write of the take cycle
+  // (prior) and the one of this cycle, which can only be a sweeper drop. A
+  // way that either rewrote belongs to a held brick or is empty, so it is
+  // never a candidate.
+  //
   // First way whose reference bit is clear. When every candidate is
   // referenced, their bits are cleared and the way after the set's last
   // victim is taken.
+  logic                        write_pending;
+  logic [SET_W-1:0]            pending_set;
+  logic [WAY_W-1:0]            pending_way;
+  logic [31:0]                 pending_word;
+  logic [LANES-1:0][3:0]       way_valid;
   logic [LANES-1:0][3:0]       candidate;
   logic [LANES-1:0][3:0]       unreferenced;
   logic [LANES-1:0]            has_empty;
@@ -189,10 +291,20 @@ module vfu_allocator
       has_victim[l]  = 1'b0;
       victim_way[l]  = '0;
       for (int w = 3; w >= 0; w--) begin
-        candidate[l][w]    = view_valid[l][w] && live[view_brick[l][w]] &&
-                             !allocation_holds(hold_valid, hold_brick, view_brick[l][w]);
-        unreferenced[l][w] = candidate[l][w] && !reference[view_brick[l][w]];
-        if (!view_valid[l][w]) begin
+        logic by_prior;
+        logic by_pending;
+        by_prior   = prior_valid && prior_set == look_set[l] && (prior_all || prior_way == 2'(w));
+        by_pending = write_pending && pending_set == look_set[l] && pending_way == 2'(w);
+        if (by_pending) begin
+          way_valid[l][w] = 1'b0;
+        end else if (by_prior) begin
+          way_valid[l][w] = prior_word[31];
+        end else begin
+          way_valid[l][w] = look_way_valid[l][w];
+        end
+        candidate[l][w]    = look_way_valid[l][w] && !look_held[l][w] && !by_prior && !by_pending;
+        unreferenced[l][w] = candidate[l][w] && !look_referenced[l][w];
+        if (!way_valid[l][w]) begin
           has_empty[l] = 1'b1;
           empty_way[l] = 2'(w);
         end
@@ -202,7 +314,7 @@ module vfu_allocator
         end
       end
       victim_wrap[l] = !has_victim[l];
-      start          = last_victim[request_set[l]];
+      start          = look_last[l];
       for (int k = 4; k >= 1; k--) begin
         logic [WAY_W-1:0] w;
         w = start + 2'(k);
@@ -214,19 +326,44 @@ module vfu_allocator
     end
   end
 
+  // Choice registers
+  logic [LANES-1:0]                   choice_empty;
+  logic [LANES-1:0]                   choice_has_victim;
+  logic [LANES-1:0][WAY_W-1:0]        choice_way;
+  logic [LANES-1:0][BRICK_W-1:0]      choice_victim;
+  logic [LANES-1:0][3:0]              choice_clear;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      choice_valid <= '0;
+    end else begin
+      choice_valid <= look_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      choice_empty[l]      <= has_empty[l];
+      choice_has_victim[l] <= has_victim[l];
+      choice_way[l]        <= has_empty[l] ? empty_way[l] : victim_way[l];
+      choice_victim[l]     <= look_brick[l][victim_way[l]];
+      choice_clear[l]      <= victim_wrap[l] ? candidate[l] : '0;
+    end
+  end
+
   // ===========================================================================
   // Service
   // ===========================================================================
 
-  logic                     init_free;
-  logic [LANES-1:0]         grant_valid;
-  logic [LANES-1:0]         grant_evicted;
+  logic                          init_free;
+  logic [LANES-1:0]              grant_valid;
+  logic [LANES-1:0]              grant_evicted;
   logic [LANES-1:0][BRICK_W-1:0] grant_brick;
-  logic                     reinit;
-  logic [LANE_W-1:0] reinit_lane;
-  logic [LANES-1:0]         able;
-  logic                     served;
-  logic [LANE_W-1:0] serve_lane;
+  logic                          reinit;
+  logic [LANE_W-1:0]             reinit_lane;
+  logic [LANES-1:0]              able;
+  logic                          served;
+  logic [LANE_W-1:0]             serve_lane;
 
   assign init_free = !init_valid || init_ready;
 
@@ -248,12 +385,12 @@ module vfu_allocator
     serve_lane = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
       logic fits;
-      if (has_empty[l]) begin
-        fits = init_free && (!request_full[l] || reserve_valid[l] || pool_available);
+      if (choice_empty[l]) begin
+        fits = init_free && (!look_full[l] || reserve_valid[l] || pool_available);
       end else begin
-        fits = has_victim[l] && queue_room && (request_full[l] || init_free);
+        fits = choice_has_victim[l] && queue_room && (look_full[l] || init_free);
       end
-      able[l] = request_valid[l] && fits && !reinit && !clearing && !flushing;
+      able[l] = choice_valid[l] && fits && !reinit;
       if (able[l]) begin
         served     = 1'b1;
         serve_lane = l[$bits(serve_lane)-1:0];
@@ -270,12 +407,12 @@ module vfu_allocator
   logic [BRICK_W-1:0] victim_brick;
 
   always_comb begin
-    serve_set     = request_set[serve_lane];
-    serve_evicts  = !has_empty[serve_lane];
-    serve_retag   = serve_evicts && request_full[serve_lane];
-    serve_reserve = !request_full[serve_lane] || reserve_valid[serve_lane];
-    serve_way     = serve_evicts ? victim_way[serve_lane] : empty_way[serve_lane];
-    victim_brick  = view_brick[serve_lane][victim_way[serve_lane]];
+    serve_set     = look_set[serve_lane];
+    serve_evicts  = !choice_empty[serve_lane];
+    serve_retag   = serve_evicts && look_full[serve_lane];
+    serve_reserve = !look_full[serve_lane] || reserve_valid[serve_lane];
+    serve_way     = choice_way[serve_lane];
+    victim_brick  = choice_victim[serve_lane];
     if (serve_retag) begin
       served_brick = victim_brick;
     end else if (serve_reserve) begin
@@ -295,33 +432,15 @@ module vfu_allocator
   assign pool_take = served && !serve_retag && !serve_reserve;
 
   // ===========================================================================
-  // Sweeper and flush walk
+  // Flush walk
   // ===========================================================================
-
-  logic [8:0]         draining;
-  logic [BRICK_W-1:0] hand;
-  logic               sweep_on;
-  logic               hand_free_to_take;
-  logic               sweep_clear;
-  logic               sweep_take;
-  logic [BRICK_W-1:0] walk_brick;
-  logic               walk_take;
-  logic               walk_step;
-  logic               flush_start;
-
-  // The sweeper counts only the pool and the bricks draining into it, and
-  // never bricks held in a lane reserve.
-  assign sweep_on          = !clearing && !flushing && !served &&
-                             free_count + draining < 9'(RESERVE);
-  assign hand_free_to_take = live[hand] && !allocation_holds(hold_valid, hold_brick, hand);
-  assign sweep_clear       = sweep_on && hand_free_to_take && reference[hand];
-  assign sweep_take        = sweep_on && hand_free_to_take && !reference[hand] && queue_room;
 
   assign flush_start = flush_state == FLUSH_IDLE && !clearing &&
                        &flush_wait && &probe_idle && grant_valid == '0;
   assign walk_take   = flush_state == FLUSH_WALK && live[walk_brick] && queue_room;
   assign walk_step   = flush_state == FLUSH_WALK && (!live[walk_brick] || queue_room);
-  assign flush_done  = flush_state == FLUSH_DRAIN && draining == 9'd0 && queue_count == 3'd0;
+  assign flush_done  = flush_state == FLUSH_DRAIN && draining == 9'd0 &&
+                       queue_count == 3'd0 && !queue_push;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -351,43 +470,58 @@ module vfu_allocator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset || flush_done) begin
-      hand <= '0;
-    end else if (sweep_on && (sweep_take || !(hand_free_to_take && !reference[hand]))) begin
-      hand <= hand + 8'd1;
-    end
-  end
-
   // ===========================================================================
   // Table write
   // ===========================================================================
 
+  // Decisions are registered and written in the next cycle. The table clear
+  // goes straight to the macros because nothing is decided while it runs.
+  logic [WAY_W-1:0]   write_way;
+  logic               drop;
   logic [BRICK_W-1:0] drop_brick;
+  logic [WAY_W-1:0]   drop_way;
 
-  assign drop_brick = walk_take ? walk_brick : hand;
+  assign drop       = walk_take || sweep_take;
+  assign drop_brick = flushing ? walk_brick : hand;
+  assign drop_way   = back_way[drop_brick];
 
-  always_comb begin
-    write_valid = 1'b0;
-    write_all   = 1'b0;
-    write_set   = '0;
-    write_way   = '0;
-    write_word  = '0;
-    if (clearing) begin
-      write_valid = 1'b1;
-      write_all   = 1'b1;
-      write_set   = clear_set;
-    end else if (served) begin
-      write_valid = 1'b1;
-      write_set   = serve_set;
-      write_way   = serve_way;
-      write_word  = {1'b1, request_tag[serve_lane], served_brick, 3'b000};
-    end else if (walk_take || sweep_take) begin
-      write_valid = 1'b1;
-      write_set   = back_set[drop_brick];
-      write_way   = back_way[drop_brick];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pending <= 1'b0;
+      queue_push    <= 1'b0;
+    end else begin
+      write_pending <= served || drop;
+      queue_push    <= (served && serve_evicts) || drop;
     end
   end
+
+  // The mask is kept as one register a bit, all ones when nothing is
+  // pending, so that the clear needs no gating at the macro pins.
+  always_ff @(posedge clk) begin
+    if (served) begin
+      pending_set      <= serve_set;
+      pending_way      <= serve_way;
+      pending_word     <= {1'b1, look_tag[serve_lane], served_brick, 3'b000};
+      write_mask       <= serve_way[0] ? {32'hffff_ffff, 32'h0} : {32'h0, 32'hffff_ffff};
+      queue_push_brick <= victim_brick;
+    end else if (drop) begin
+      pending_set      <= back_set[drop_brick];
+      pending_way      <= drop_way;
+      pending_word     <= '0;
+      write_mask       <= drop_way[0] ? {32'hffff_ffff, 32'h0} : {32'h0, 32'hffff_ffff};
+      queue_push_brick <= drop_brick;
+    end else begin
+      pending_word     <= '0;
+      write_mask       <= '1;
+    end
+  end
+
+  assign write_valid = clearing || write_pending;
+  assign write_all   = clearing;
+  assign write_set   = clearing ? clear_set : pending_set;
+  assign write_way   = pending_way;
+  assign write_half  = pending_way[1];
+  assign write_word  = pending_word;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -403,10 +537,6 @@ module vfu_allocator
     prior_way  <= write_way;
     prior_word <= write_word;
   end
-
-  // Victims and swept bricks join the eviction queue
-  assign queue_push       = (served && serve_evicts) || walk_take || sweep_take;
-  assign queue_push_brick = served ? victim_brick : drop_brick;
 
   // ===========================================================================
   // Brick state updates
@@ -429,8 +559,7 @@ module vfu_allocator
       live <= '0;
     end else begin
       for (int b = 0; b < BRICKS; b++) begin
-        if ((served && serve_evicts && victim_brick == 8'(b)) ||
-            ((walk_take || sweep_take) && drop_brick == 8'(b))) begin
+        if ((served && serve_evicts && victim_brick == 8'(b)) || (drop && drop_brick == 8'(b))) begin
           live[b] <= 1'b0;
         end
         if ((installs && served_brick == 8'(b)) ||
@@ -451,8 +580,8 @@ module vfu_allocator
         logic set;
         clear = sweep_clear && hand == 8'(b);
         for (int w = 0; w < 4; w++) begin
-          clear = clear || (served && serve_evicts && victim_wrap[serve_lane] &&
-                            candidate[serve_lane][w] && view_brick[serve_lane][w] == 8'(b));
+          clear = clear || (served && serve_evicts && choice_clear[serve_lane][w] &&
+                            look_brick[serve_lane][w] == 8'(b));
         end
         set = (served && served_brick == 8'(b)) ||
               (reinit && grant_brick[reinit_lane] == 8'(b));
@@ -469,9 +598,11 @@ module vfu_allocator
   end
 
   always_ff @(posedge clk) begin
-    if (installs) begin
-      back_set[served_brick] <= serve_set;
-      back_way[served_brick] <= serve_way;
+    for (int b = 0; b < BRICKS; b++) begin
+      if (installs && served_brick == 8'(b)) begin
+        back_set[b] <= serve_set;
+        back_way[b] <= serve_way;
+      end
     end
   end
 
@@ -479,8 +610,14 @@ module vfu_allocator
   always_ff @(posedge clk) begin
     if (reset) begin
       last_victim <= '1;
-    end else if (served && serve_evicts) begin
-      last_victim[serve_set] <= serve_way;
+    end else begin
+      for (int s = 0; s < SETS; s++) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (request_served[l] && serve_evicts && look_set[l] == 7'(s)) begin
+            last_victim[s] <= serve_way;
+          end
+        end
+      end
     end
   end
 
@@ -489,7 +626,8 @@ module vfu_allocator
     if (reset || flush_done) begin
       draining <= '0;
     end else begin
-      draining <= draining + {8'd0, queue_push && !(served && serve_retag)} - {8'd0, pool_release};
+      draining <= draining + {8'd0, (served && serve_evicts && !serve_retag) || drop} -
+                  {8'd0, pool_release};
     end
   end
 
@@ -527,7 +665,7 @@ module vfu_allocator
 
   logic [LANE_W-1:0] init_lane;
   logic [LANE_W-1:0] source_lane;
-  logic                       init_load;
+  logic              init_load;
 
   assign source_lane = reinit ? reinit_lane : serve_lane;
   assign init_load   = reinit || installs;

@@ -7,7 +7,10 @@ module vfu_lane_queue
   import vfu_pkg::*;
   import vfu_lookup_pkg::*;
 #(
+  // LANES shadows the package constant so that a test can override it.
+  /* verilator lint_off VARHIDDEN */
   parameter int LANES = 2,
+  /* verilator lint_on VARHIDDEN */
   parameter int LANE  = 0
 ) (
   input  logic                             clk,
@@ -16,7 +19,7 @@ module vfu_lane_queue
   input  record_t                          record,
   output logic                             head_valid,
   output entry_t                           head,
-  input  logic                             pop,
+  input  logic                             ready,
   output logic [1:0][CLASSES*8-1:0]        evidence,
   input  logic                             evidence_pop,
   output logic                             flush_wait,
@@ -24,7 +27,7 @@ module vfu_lane_queue
 );
 
   localparam int DEPTH      = QUEUE_DEPTH;
-  localparam int SIDE_DEPTH = 4;
+  localparam int SIDE_W     = $clog2(SIDE_DEPTH);
 
   // ===========================================================================
   // Update selection
@@ -42,12 +45,13 @@ module vfu_lane_queue
     end
   end
 
+  // Each rank is its own count of the earlier matches, which is shallower
+  // than a running sum.
   always_comb begin
-    logic [4:0] running;
-    running = '0;
     for (int i = 0; i < UPDATES; i++) begin
-      rank[i] = running;
-      running = running + {4'd0, take[i]};
+      logic [UPDATES-1:0] earlier;
+      earlier = (UPDATES'(1) << i) - UPDATES'(1);
+      rank[i] = 5'($countones(take & earlier));
     end
   end
 
@@ -78,6 +82,39 @@ module vfu_lane_queue
   end
 
   // Last hit of the record releases its class vectors
+  // First match of the record, for the bypass to the probe
+  logic [UPDATES-1:0] first;
+  logic [UPDATES-1:0] take_hit;
+  entry_t             record_head;
+
+  always_comb begin
+    for (int i = 0; i < UPDATES; i++) begin
+      logic [UPDATES-1:0] earlier;
+      earlier  = (UPDATES'(1) << i) - UPDATES'(1);
+      first[i] = take[i] && (take & earlier) == '0;
+      take_hit[i] = take[i] && record.updates[i].hits != 2'b00;
+    end
+  end
+
+  always_comb begin
+    record_head = '0;
+    for (int i = 0; i < UPDATES; i++) begin
+      if (first[i]) begin
+        record_head.set    = record_head.set    | record.updates[i].set;
+        record_head.tag    = record_head.tag    | record.updates[i].tag;
+        record_head.pos    = record_head.pos    | record.updates[i].pos;
+        record_head.hits   = record_head.hits   | record.updates[i].hits;
+        record_head.carves = record_head.carves | record.updates[i].carves;
+      end
+    end
+    record_head.seq           = record.seq;
+    record_head.clamp_low     = record.clamp_low;
+    record_head.clamp_high    = record.clamp_high;
+    record_head.free_step     = record.free_step;
+    record_head.free_class    = record.free_class;
+    record_head.evidence_last = (take_hit & first) != '0 && (take_hit & ~first) == '0;
+  end
+
   logic [LANE_LIMIT-1:0] slot_hit;
   logic record_hit;
 
@@ -85,7 +122,7 @@ module vfu_lane_queue
     for (int k = 0; k < LANE_LIMIT; k++) begin
       slot_hit[k] = slot_valid[k] && slot_entry[k].hits != 2'b00;
     end
-    record_hit = |slot_hit;
+    record_hit = take_hit != '0;
   end
 
   entry_t [LANE_LIMIT-1:0] push_entry;
@@ -102,57 +139,97 @@ module vfu_lane_queue
     end
   end
 
-  // The head bypasses an empty queue, so the first slot is not stored when
-  // it leaves in the cycle it arrives.
-  logic empty;
-  logic bypass;
-  logic [LANE_LIMIT-1:0] push_valid;
-  entry_t [LANE_LIMIT-1:0] push_slot;
-  logic [2:0] push_count;
+  // ===========================================================================
+  // Staged slots
+  // ===========================================================================
+
+  // The slots of a record wait here one cycle before they are written into
+  // the queue, which keeps the record's compaction away from the pointers.
+  // The first slot can still bypass both and go to the probe at once.
+  logic [LANE_LIMIT-1:0]   staged_valid;
+  entry_t [LANE_LIMIT-1:0] staged;
+  logic                    staged_skip;
+  logic                    staged_flush;
+  logic [LANE_LIMIT-1:0]   staged_left;
+  logic                    staged_any;
+  logic [2:0]              staged_count;
 
   always_comb begin
+    staged_left    = staged_valid;
+    staged_left[0] = staged_valid[0] && !staged_skip;
+    staged_any     = staged_left != '0;
+    staged_count   = '0;
     for (int k = 0; k < LANE_LIMIT; k++) begin
-      if (bypass) begin
-        push_valid[k] = k + 1 < LANE_LIMIT ? slot_valid[(k + 1) % LANE_LIMIT] : 1'b0;
-        push_slot[k]  = push_entry[(k + 1) % LANE_LIMIT];
-      end else begin
-        push_valid[k] = slot_valid[k];
-        push_slot[k]  = push_entry[k];
-      end
+      staged_count = staged_count + {2'd0, staged_left[k]};
     end
   end
 
-  always_comb begin
-    push_count = '0;
-    for (int k = 0; k < LANE_LIMIT; k++) begin
-      push_count = push_count + {2'd0, push_valid[k]};
+  // ===========================================================================
+  // Head selection
+  // ===========================================================================
+
+  logic [4:0] count;
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic       pop;
+  logic       from_queue;
+  logic       from_staged;
+  logic       from_record;
+  entry_t     queue_head;
+  entry_t     staged_head;
+
+  assign from_queue  = count != 5'd0;
+  assign from_staged = !from_queue && staged_any;
+  assign from_record = !from_queue && !staged_any && !staged_flush && take != '0;
+  assign staged_head = staged_skip ? staged[1] : staged[0];
+
+  assign head_valid = (from_queue || from_staged || from_record) && !flush_wait;
+  assign pop        = head_valid && ready;
+  assign head       = from_queue  ? queue_head  :
+                      from_staged ? staged_head : record_head;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staged_valid <= '0;
+      staged_skip  <= 1'b0;
+      staged_flush <= 1'b0;
+    end else begin
+      staged_valid <= slot_valid;
+      staged_skip  <= pop && from_record;
+      staged_flush <= record.valid && record.flush;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    staged <= push_entry;
   end
 
   // ===========================================================================
   // Update queue
   // ===========================================================================
 
+  // A staged slot that leaves for the probe in its cycle is still written,
+  // and the read pointer steps over it.
   entry_t [DEPTH-1:0] entries;
-  logic [DEPTH-1:0] flush_after;
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
-  logic [4:0] count;
-  logic [4:0] count_after_pop;
-  logic pop_flush;
+  logic [DEPTH-1:0]   flush_after;
+  logic               pop_entry;
+  logic [4:0]         count_after_pop;
+  logic               pop_flush;
 
-  assign empty           = count == 5'd0;
-  assign bypass          = empty && pop;
-  assign count_after_pop = count - {4'd0, pop && !empty};
-  assign pop_flush       = pop && !empty && flush_after[read_pointer];
+  assign queue_head      = entries[read_pointer];
+  assign pop_entry       = ready && !flush_wait && (from_queue || from_staged);
+  assign count_after_pop = count - {4'd0, pop_entry};
+  assign pop_flush       = ready && !flush_wait && from_queue && flush_after[read_pointer];
 
   // Slot writes
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       logic [3:0] offset;
+      logic [1:0] slot;
       offset = 4'(e) - write_pointer;
-      if (offset < 4'(LANE_LIMIT) && push_valid[offset[1:0]]) begin
-        entries[e] <= push_slot[offset[1:0]];
+      slot   = offset[1:0] + {1'b0, staged_skip};
+      if (offset < {1'b0, staged_count}) begin
+        entries[e] <= staged[slot];
       end
     end
   end
@@ -167,11 +244,11 @@ module vfu_lane_queue
       for (int e = 0; e < DEPTH; e++) begin
         logic [3:0] offset;
         offset = 4'(e) - write_pointer;
-        if (offset < 4'(LANE_LIMIT) && push_valid[offset[1:0]]) begin
+        if (offset < {1'b0, staged_count}) begin
           flush_after[e] <= 1'b0;
         end
       end
-      if (record.valid && record.flush && count_after_pop != 5'd0) begin
+      if (staged_flush && count_after_pop != 5'd0) begin
         flush_after[write_pointer - 4'd1] <= 1'b1;
       end
     end
@@ -180,7 +257,7 @@ module vfu_lane_queue
   always_ff @(posedge clk) begin
     if (reset) begin
       flush_wait <= 1'b0;
-    end else if (record.valid && record.flush && count_after_pop == 5'd0) begin
+    end else if (staged_flush && count_after_pop == 5'd0) begin
       flush_wait <= 1'b1;
     end else if (pop_flush) begin
       flush_wait <= 1'b1;
@@ -196,23 +273,20 @@ module vfu_lane_queue
       read_pointer  <= '0;
       count         <= '0;
     end else begin
-      write_pointer <= write_pointer + {1'b0, push_count};
-      read_pointer  <= read_pointer + {3'd0, pop && !empty};
-      count         <= count_after_pop + {2'd0, push_count};
+      write_pointer <= write_pointer + {1'b0, staged_count};
+      read_pointer  <= read_pointer + {3'd0, pop_entry};
+      count         <= count_after_pop + {2'd0, staged_count};
     end
   end
-
-  assign head_valid = (!empty || slot_valid[0]) && !flush_wait;
-  assign head       = empty ? push_entry[0] : entries[read_pointer];
 
   // ===========================================================================
   // Class-vector side queue
   // ===========================================================================
 
   logic [SIDE_DEPTH-1:0][1:0][CLASSES*8-1:0] side_entries;
-  logic [1:0] side_write_pointer;
-  logic [1:0] side_read_pointer;
-  logic [2:0] side_count;
+  logic [SIDE_W-1:0] side_write_pointer;
+  logic [SIDE_W-1:0] side_read_pointer;
+  logic [SIDE_W:0]   side_count;
 
   always_ff @(posedge clk) begin
     if (record_hit) begin
@@ -226,9 +300,9 @@ module vfu_lane_queue
       side_read_pointer  <= '0;
       side_count         <= '0;
     end else begin
-      side_write_pointer <= side_write_pointer + {1'b0, record_hit};
-      side_read_pointer  <= side_read_pointer + {1'b0, evidence_pop};
-      side_count         <= side_count + {2'd0, record_hit} - {2'd0, evidence_pop};
+      side_write_pointer <= side_write_pointer + SIDE_W'(record_hit);
+      side_read_pointer  <= side_read_pointer + SIDE_W'(evidence_pop);
+      side_count         <= side_count + (SIDE_W+1)'(record_hit) - (SIDE_W+1)'(evidence_pop);
     end
   end
 
@@ -243,12 +317,10 @@ module vfu_lane_queue
     if (!reset) begin
       assert (rank[UPDATES-1] + {4'd0, take[UPDATES-1]} <= 5'(LANE_LIMIT))
         else $error("more than four updates for one lane in a record");
-      assert (count_after_pop + {2'd0, push_count} <= 5'(DEPTH))
+      assert (count_after_pop + {2'd0, staged_count} <= 5'(DEPTH))
         else $error("lane queue overflow");
-      assert (side_count + {2'd0, record_hit} - {2'd0, evidence_pop} <= 3'(SIDE_DEPTH))
+      assert (side_count + (SIDE_W+1)'(record_hit) - (SIDE_W+1)'(evidence_pop) <= (SIDE_W+1)'(SIDE_DEPTH))
         else $error("side queue overflow");
-      assert (!pop || head_valid)
-        else $error("pop from an empty or blocked lane queue");
     end
   end
 

@@ -14,6 +14,7 @@ module vfu_probe
   input  logic                             head_valid,
   input  entry_t                           head,
   output logic                             pop,
+  output logic                             ready,
   input  logic [1:0][CLASSES*8-1:0]        evidence,
   output logic                             evidence_pop,
 
@@ -174,7 +175,8 @@ module vfu_probe
   assign issue_load   = compare_valid && go && issue_free;
   assign compare_free = !compare_valid || issue_load;
   assign read_move    = read_valid && compare_free;
-  assign pop          = head_valid && enable && (!read_valid || compare_free);
+  assign ready        = enable && (!read_valid || compare_free);
+  assign pop          = head_valid && ready;
 
   // ===========================================================================
   // Stage registers

@@ -6,7 +6,7 @@
 module vfu_slice
   import vfu_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = vfu_pkg::LANES
 ) (
   input  logic                         clk,
   // verilator lint_off UNUSEDSIGNAL

@@ -7,7 +7,10 @@ module vfu_slice_lookup
   import vfu_pkg::*;
   import vfu_lookup_pkg::*;
 #(
+  // LANES shadows the package constant so that a test can override it.
+  /* verilator lint_off VARHIDDEN */
   parameter int LANES = 2
+  /* verilator lint_on VARHIDDEN */
 ) (
   input  logic                                  clk,
   input  logic                                  reset,
@@ -40,6 +43,18 @@ module vfu_slice_lookup
   input  logic                                  evict_done,
   input  logic [7:0]                            evict_done_brick
 );
+
+  // ===========================================================================
+  // Slice number
+  // ===========================================================================
+
+  // The slice number is static, so it is registered to keep its port budget
+  // off the record selection.
+  logic [2:0] slice;
+
+  always_ff @(posedge clk) begin
+    slice <= slice_id;
+  end
 
   // ===========================================================================
   // Table clear and initial credits
@@ -77,8 +92,9 @@ module vfu_slice_lookup
   logic                               write_valid;
   logic                               write_all;
   logic [SET_W-1:0]                   write_set;
-  logic [WAY_W-1:0]                   write_way;
+  logic                               write_half;
   logic [31:0]                        write_word;
+  logic [63:0]                        write_mask;
   logic                               prior_valid;
   logic                               prior_all;
   logic [SET_W-1:0]                   prior_set;
@@ -86,6 +102,7 @@ module vfu_slice_lookup
   logic [31:0]                        prior_word;
 
   logic [LANES-1:0]                   pop;
+  logic [LANES-1:0]                   ready;
   logic [LANES-1:0]                   flush_wait;
   logic                               flush_done;
   logic [LANES-1:0]                   probe_idle;
@@ -119,11 +136,11 @@ module vfu_slice_lookup
     ) u_queue (
       .clk          (clk),
       .reset        (reset),
-      .slice_id     (slice_id),
+      .slice_id     (slice),
       .record       (record),
       .head_valid   (head_valid),
       .head         (head),
-      .pop          (pop[lane]),
+      .ready        (ready[lane]),
       .evidence     (evidence),
       .evidence_pop (evidence_pop),
       .flush_wait   (flush_wait[lane]),
@@ -137,6 +154,7 @@ module vfu_slice_lookup
       .head_valid       (head_valid),
       .head             (head),
       .pop              (pop[lane]),
+      .ready            (ready[lane]),
       .evidence         (evidence),
       .evidence_pop     (evidence_pop),
       .read_enable      (read_enable),
@@ -179,12 +197,9 @@ module vfu_slice_lookup
 
     // Table copy of the lane, ways 0 and 1 in half 0, ways 2 and 3 in half 1
     for (genvar half = 0; half < 2; half++) begin : g_half
-      logic        table_write;
-      logic [63:0] table_mask;
+      logic table_write;
 
-      assign table_write = write_valid && (write_all || write_way[1] == half[0]);
-      assign table_mask  = write_all    ? '1 :
-                           write_way[0] ? {32'hffff_ffff, 32'h0} : {32'h0, 32'hffff_ffff};
+      assign table_write = write_valid && (write_all || write_half == half[0]);
 
       vfu_table_ram u_table (
         .clk          (clk),
@@ -194,7 +209,7 @@ module vfu_slice_lookup
         .write_enable (table_write),
         .write_set    (write_set),
         .write_data   ({write_word, write_word}),
-        .write_mask   (table_mask)
+        .write_mask   (write_mask)
       );
     end
   end
@@ -217,14 +232,15 @@ module vfu_slice_lookup
   ) u_allocator (
     .clk                 (clk),
     .reset               (reset),
-    .slice_id            (slice_id),
+    .slice_id            (slice),
     .clearing            (clearing),
     .clear_set           (clear_set),
     .write_valid         (write_valid),
     .write_all           (write_all),
     .write_set           (write_set),
-    .write_way           (write_way),
+    .write_half          (write_half),
     .write_word          (write_word),
+    .write_mask          (write_mask),
     .prior_valid         (prior_valid),
     .prior_all           (prior_all),
     .prior_set           (prior_set),
