@@ -110,6 +110,7 @@ module vfu_top
   logic             event_header;
   logic             event_stall;
   logic [4:0]       event_outside;
+  logic [15:0]      hit_return_west;
 
   // Slice links, indexed by the slice that receives or drives them. The
   // records leaving the east ends and the eviction ready of the west ends
@@ -151,6 +152,7 @@ module vfu_top
     .flush_request   (flush_request),
     .credit_north    (credit_from[0]),
     .credit_south    (credit_from[4]),
+    .hit_return      (hit_return_west),
     .record_north    (record_north),
     .record_south    (record_south),
     .rob_ready       (rob_ready),
@@ -408,7 +410,12 @@ module vfu_top
   // East units
   // -------------------------------------------------------------------------
 
-  logic brick_sent;
+  logic        brick_sent;
+
+  // With one lane per slice the odd positions are not read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] hit_return;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   vfu_result_merge u_result_merge (
     .clk          (clk),
@@ -426,6 +433,7 @@ module vfu_top
     .rob_dropped  (rob_dropped),
     .result_north (result_from[3]),
     .result_south (result_from[7]),
+    .hit_return   (hit_return),
     .res_tdata    (res_tdata),
     .res_tvalid   (res_tvalid),
     .res_tready   (res_tready),
@@ -451,6 +459,25 @@ module vfu_top
     .evict_ready (evict_ready),
     .brick_sent  (brick_sent)
   );
+
+  // Hit returns cross the die flop to flop, from the result merge input
+  // register to one at the west end. A position without a lane is tied low.
+  for (genvar position = 0; position < 16; position++) begin : g_hit_return
+    if (position % 2 < LANES) begin : g_lane
+      logic west;
+
+      always_ff @(posedge clk) begin
+        if (core_reset)
+          west <= 1'b0;
+        else
+          west <= hit_return[position];
+      end
+
+      assign hit_return_west[position] = west;
+    end else begin : g_absent
+      assign hit_return_west[position] = 1'b0;
+    end
+  end
 
   // -------------------------------------------------------------------------
   // Registers and crossings

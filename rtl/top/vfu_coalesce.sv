@@ -4,21 +4,24 @@
 // ---------------------------------------------------------------------------
 
 module vfu_coalesce (
-  input  logic                            clk,
-  input  logic                            advance,
+  input  logic                                            clk,
+  input  logic                                            advance,
 
   // Hashed keys: 0 and 1 hits, 2 to 8 and 9 to 15 the samples of each pixel
-  input  logic [15:0]                     valid,
-  input  logic [15:0][2:0]                slice,
-  input  logic [15:0][6:0]                set,
-  input  logic [15:0][19:0]               tag,
-  input  logic [15:0][2:0]                pos,
+  input  logic [15:0]                                     valid,
+  input  logic [15:0][2:0]                                slice,
+  input  logic [15:0][6:0]                                set,
+  input  logic [15:0][19:0]                               tag,
+  input  logic [15:0][2:0]                                pos,
 
   // Coalesced updates in key order, with their place in the lane
-  output vfu_pkg::update_t [15:0]         update,
-  output logic [15:0][3:0]                rank,
-  output logic [15:0][4:0]                lane_count
+  output vfu_pkg::update_t [15:0]                         update,
+  output logic [15:0][3:0]                                rank,
+  output logic [vfu_pkg::SLICES*vfu_pkg::LANES-1:0][4:0]  lane_count
 );
+
+  localparam int QUEUES = vfu_pkg::SLICES * vfu_pkg::LANES;
+  localparam int LANE_W = $clog2(QUEUES);
 
   // Key equality
   logic [15:0][32:0] key;
@@ -92,12 +95,18 @@ module vfu_coalesce (
   end
 
   // Lane ranks and counts
-  logic [15:0][3:0] lane;
-  logic [15:0][3:0] rank_next;
-  logic [15:0][4:0] count_next;
+  // Lane index is slice * LANES + home lane. With one lane per slice the
+  // home lane bit of the tag plays no part.
+  logic [15:0][LANE_W-1:0] lane;
+  logic [15:0][3:0]        rank_next;
+  logic [QUEUES-1:0][4:0]  count_next;
 
   for (genvar j = 0; j < 16; j++) begin : g_lane
-    assign lane[j] = {merged_q[j].slice, merged_q[j].tag[19]};
+    if (vfu_pkg::LANES > 1) begin : g_two
+      assign lane[j] = {merged_q[j].slice, merged_q[j].tag[19]};
+    end else begin : g_one
+      assign lane[j] = merged_q[j].slice;
+    end
 
     always_comb begin
       rank_next[j] = 4'd0;
@@ -105,11 +114,13 @@ module vfu_coalesce (
         rank_next[j] = rank_next[j] + 4'(merged_q[i].valid & (lane[i] == lane[j]));
       end
     end
+  end
 
+  for (genvar q = 0; q < QUEUES; q++) begin : g_count
     always_comb begin
-      count_next[j] = 5'd0;
+      count_next[q] = 5'd0;
       for (int i = 0; i < 16; i++) begin
-        count_next[j] = count_next[j] + 5'(merged_q[i].valid & (lane[i] == 4'(j)));
+        count_next[q] = count_next[q] + 5'(merged_q[i].valid & (lane[i] == LANE_W'(q)));
       end
     end
   end

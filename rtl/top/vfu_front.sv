@@ -27,6 +27,7 @@ module vfu_front (
   // Slice rows
   input  logic [7:0]                 credit_north,
   input  logic [7:0]                 credit_south,
+  input  logic [15:0]                hit_return,
   output vfu_pkg::record_t           record_north,
   output vfu_pkg::record_t           record_south,
 
@@ -290,9 +291,9 @@ module vfu_front (
   );
 
   // Coalescing
-  vfu_pkg::update_t [15:0] update;
-  logic [15:0][3:0]        rank;
-  logic [15:0][4:0]        lane_count;
+  vfu_pkg::update_t [15:0]                         update;
+  logic [15:0][3:0]                                rank;
+  logic [vfu_pkg::SLICES*vfu_pkg::LANES-1:0][4:0]  lane_count;
 
   vfu_coalesce u_coalesce (
     .clk        (clk),
@@ -331,6 +332,7 @@ module vfu_front (
     .advance       (advance),
     .credit_north  (credit_north),
     .credit_south  (credit_south),
+    .hit_return    (hit_return),
     .credits_ready (credits_ready),
     .record_north  (record_north),
     .record_south  (record_south),

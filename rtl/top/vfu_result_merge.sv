@@ -25,6 +25,7 @@ module vfu_result_merge
   // Result slots at the east end of each row
   input  logic [SLOTS*RESULT_W-1:0]  result_north,
   input  logic [SLOTS*RESULT_W-1:0]  result_south,
+  output logic [2*SLOTS-1:0]         hit_return,
 
   // Result stream
   output logic [95:0]                res_tdata,
@@ -110,6 +111,15 @@ module vfu_result_merge
         slot_seq_q[s]    <= slot[s].seq;
         slot_pixels_q[s] <= slot[s].pixels;
         slot_data_q[s]   <= {slot[s].fresh, slot[s].value, slot[s].label};
+      end
+    end
+  end
+
+  // Hit returns in the front end's lane order (2k+l, plus 8 for the south row)
+  for (genvar row = 0; row < 2; row++) begin : g_return_row
+    for (genvar column = 0; column < COLUMNS; column++) begin : g_return_column
+      for (genvar lane = 0; lane < 2; lane++) begin : g_return_lane
+        assign hit_return[SLOTS*row+2*column+lane] = slot_valid_q[SLOTS*row+2*(COLUMNS-1-column)+lane];
       end
     end
   end
