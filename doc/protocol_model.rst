@@ -82,8 +82,8 @@ checkers.
 =============== =========== ============== ========= ========= ===============
 Model           States      Rules fired    Time (s)  Memory    Result
 =============== =========== ============== ========= ========= ===============
-brick_messages  6,248,439   25,479,608     100       511 MB    No error found
-brick_pipeline  12,370,075  35,946,918     106       604 MB    No error found
+brick_messages  6,248,439   25,479,608     108       511 MB    No error found
+brick_pipeline  12,370,075  35,946,918     115       604 MB    No error found
 =============== =========== ============== ========= ========= ===============
 
 The message model's time includes the liveness proof of "slice drains". The

@@ -228,6 +228,11 @@ Reorder buffer and output register             2
 Total                                          24
 ============================================== ========
 
+Each lane keeps the class vectors of its queued hits in a side queue of
+eight entries. Dispatch counts the hits that it has sent to each lane and
+whose results have not yet reached the east region, and holds a beat that
+would raise a count above eight, as a "no credit" stall.
+
 A beat whose hit waits behind at most two earlier updates in its lane queue
 is counted as not stalled, and can take up to two more cycles.
 
@@ -261,6 +266,13 @@ flush                    a slice evicts every resident brick
 6. Brick table protocol
 =======================
 
+The number of update lanes in a slice is the sizing parameter LANES (1 or
+2, in the shared package). The first synthesis gave 42,640 cells for a
+slice with one lane and 59,672 with two, against the plan's estimate of
+36,000, so the block is built with one lane a slice. Tag bit 19 (the home
+lane) is still part of the stored tag. With one lane every update of a
+slice passes through lane 0.
+
 Each lane of a slice has its own copy of the brick table, 128 sets of four
 32-bit ways in two 1R1W macros (ways 0 and 1, ways 2 and 3). A way holds a
 valid bit, the 20-bit tag, an 8-bit brick pointer and 3 reserved bits. Both
@@ -268,9 +280,12 @@ copies always hold the same contents. Only the allocator writes them, with
 one masked write to both copies.
 
 The home lane of a brick never changes, so every update to one voxel passes
-through one lane in order. A lane probes its copy, compares the four tags,
-and also compares against its own allocations that the allocator has not yet
-reported visible. A miss into a set with an invalid way takes the lane's
+through one lane in order. A lane probes its copy and compares the four tags.
+The probe's read and compare stages each keep a copy of the set that they
+hold, updated with every table write of the cycle before. An allocation is
+therefore visible to the lane's next compare although the macro still
+returns the old way, and this copy takes the place of a table of the lane's
+pending allocations. A miss into a set with an invalid way takes the lane's
 reserved free brick at once. The new brick is initialized by writing the
 zero word with its coordinate bits to all eight banks through the bank write
 buffers, which forward it to later reads.
@@ -331,8 +346,8 @@ evict_out_ready  in     1
 
 A slice registers ``record_in`` into ``record_out`` every cycle and keeps the
 updates whose slice field equals ``slice_id``. Lane l of the slice takes the
-updates whose tag bit 19 equals l, in index order, at most four in one
-record. A record with ``flush`` set carries no updates.
+updates whose tag bit 19 equals l (every update of the slice with one lane),
+in index order, at most four in one record. A record with ``flush`` set carries no updates.
 
 7.3 Result and credit slots
 ---------------------------
@@ -353,10 +368,11 @@ belongs to lane l of column k. After a reset a slice clears its tables in
 
 A hit update whose record is on ``record_in`` in cycle T, and whose lane
 queue is empty, has its result on ``result_out`` in cycle T + 7 at the
-latest. An update that misses and allocates a brick issues one cycle later,
-after its initialization has been accepted, so its result arrives in cycle
-T + 8. The block's bound of 27 cycles keeps three cycles in reserve, so such
-a beat still meets it.
+latest. An update that misses passes through the allocator's three
+registered steps (take, choose, decide) and issues once its initialization
+has been accepted, so its result arrives in cycle T + 10 when the allocator
+is idle. The allocator takes one miss every three cycles. The block's bound
+of 27 cycles keeps three cycles in reserve, which such a beat uses up.
 
 8. Clocks, resets and modes
 ===========================
