@@ -1,0 +1,71 @@
+# ---------------------------------------------------------------------------
+# vfu_top.settings.tcl
+# Top floorplan, grid, scan and placement settings
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+
+# Two rows of four slices with plain channels under 12 um, and the die 2.2
+# times as wide as tall. The width left over holds the west region (front
+# end, register file) and the east region (merges).
+set slice_master   [[ord::get_db] findMaster vfu_slice]
+set dbu            [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set slice_width    [expr {[$slice_master getWidth] / $dbu}]
+set slice_height   [expr {[$slice_master getHeight] / $dbu}]
+
+set site_width     0.054
+set row_height     0.27
+set channel_x      [expr {222 * $site_width}]
+set channel_y      [expr {44 * $row_height}]
+set east_width     [expr {556 * $site_width}]
+
+# The rows stop short of the die edge, so the rails do not become pins.
+set core_margin    0.54
+
+set die_height     [expr {2 * $slice_height + $channel_y + 2 * $core_margin}]
+set die_width      [expr {round(2.2 * $die_height / $site_width) * $site_width}]
+set west_width     [expr {$die_width - $east_width - 4 * $slice_width - 3 * $channel_x}]
+
+set macro_halo     1.0
+
+# West, east and south pins stay below this share of the die height, clear
+# of the strip that the north neighbour takes later.
+set pin_ceiling    0.88
+
+# ===========================================================================
+# Power grid
+# ===========================================================================
+
+set rail_pitch      0.54
+set m5_width        0.12
+set m5_pitch        5.4
+set m5_offset       0.3
+set m6_width        0.288
+set m6_pitch        5.4
+set m6_offset       0.513
+set m7_width        0.544
+set m7_pitch        10.8
+set m7_offset       2.0
+set strap_spacing   0.096
+
+# ===========================================================================
+# Taps
+# ===========================================================================
+
+set tap_distance    25
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+
+set scan_chains     {clk 6 hclk 2}
+set scan_exit       west
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+
+set place_density   0.70
+set routing_layers  M2-M7
