@@ -162,3 +162,18 @@ slice-early: $(SLICE)/5_place.def
 
 top-early: $(TOP)/5_place.def
 	signoff run signoff/vfu_top.toml --early $< --out $(BUILD)/signoff/vfu_top.early
+
+# ===========================================================================
+# Function and integration
+# ===========================================================================
+
+include model/model.mk
+
+.PHONY: function ci
+
+# Lock, design description and testbench, with the slice tested in place
+function:
+	signoff run signoff/vfu_top.toml --only lock,design,bench --out $(BUILD)/signoff/vfu_top.function
+
+ci:
+	scripts/ci_steps.sh

@@ -1,0 +1,27 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Every run that decided something is listed below, with the stage that it
+reached. WNS and TNS are setup figures at the SS corner with ideal clocks,
+as the layout tool reported them at the end of placement, or as synthesis
+estimated them before any repair. Hold, global-route overflow and DRC counts
+need a clock tree and routing, which no run has reached yet.
+
+========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
+Run       Level        Stage      WNS (ps)         TNS (ps)           Hold   Overflow DRC   Cell area (um2)  Source
+========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
+synth-1   vfu_slice    synthesis  -2,143 (est.)    -11,564,315 (est.) n/a    n/a      n/a   21,749           two lanes, commit 7dd4066
+synth-1   vfu_slice    synthesis  -4,035 (est.)    -7,273,111 (est.)  n/a    n/a      n/a   18,473           one lane, commit 7dd4066
+synth-2   vfu_slice    synthesis  -215 (est.)      see record         n/a    n/a      n/a   19,019           commit 613d00d
+place-1   vfu_slice    placement  -83.1            -9,710             n/a    n/a      n/a   see record       working tree after 613d00d
+place-1   vfu_top      placement  -1,245.4         -1,522,476         n/a    n/a      n/a   see record       working tree after 613d00d
+========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
+
+The records of these runs are in this folder: ``synth_1.rst``,
+``synth_2.rst`` and ``place_1.rst``.
