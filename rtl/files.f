@@ -41,7 +41,9 @@ rtl/top/vfu_coalesce.sv
 rtl/top/vfu_dispatch.sv
 rtl/top/vfu_front.sv
 
-// East units, registers and crossings
+// East units, links, registers and crossings
+rtl/top/vfu_relay.sv
+rtl/top/vfu_flag_relay.sv
 rtl/top/vfu_rob_entry.sv
 rtl/top/vfu_result_merge.sv
 rtl/top/vfu_evict_merge.sv

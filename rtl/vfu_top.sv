@@ -97,7 +97,7 @@ module vfu_top
   logic             flush_request;
   record_t          record_north;
   record_t          record_south;
-  logic             rob_ready;
+  logic             rob_ready_west;
   logic             rob_alloc;
   logic [SEQ_W-1:0] rob_seq;
   logic             rob_header;
@@ -155,7 +155,7 @@ module vfu_top
     .hit_return      (hit_return_west),
     .record_north    (record_north),
     .record_south    (record_south),
-    .rob_ready       (rob_ready),
+    .rob_ready       (rob_ready_west),
     .rob_alloc       (rob_alloc),
     .rob_seq         (rob_seq),
     .rob_header      (rob_header),
@@ -407,30 +407,125 @@ module vfu_top
   assign east_reset_next = reset_from[2] | reset_from[6];
 
   // -------------------------------------------------------------------------
-  // East units
+  // Links between the front end and the east units
   // -------------------------------------------------------------------------
 
-  logic        brick_sent;
+  // Each link crosses the die in LINK_STAGES + 1 hops. The stages take the
+  // reset of the slice column they sit beside, so that no reset net crosses
+  // the die either.
+  localparam int LINK_STAGES = 3;
+
+  typedef struct packed {
+    logic [SEQ_W-1:0] seq;
+    logic             header;
+    logic             last;
+    logic [15:0]      frame;
+    logic [1:0][32:0] key;
+    logic [1:0]       hit;
+    logic [1:0]       dropped;
+  } alloc_fields_t;
+
+  localparam int RETURN_W = 2 * COLUMNS * LANES;
+
+  logic [LINK_STAGES:0]                alloc_link;
+  alloc_fields_t [LINK_STAGES:0]       alloc_fields_link;
+  logic                                alloc_east;
+  alloc_fields_t                       alloc_fields_east;
+  logic [LINK_STAGES:0]                ready_link;
+  logic                                rob_ready_east;
+  logic [LINK_STAGES+1:0][RETURN_W-1:0] return_link;
 
   // With one lane per slice the odd positions are not read
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] hit_return;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  vfu_result_merge u_result_merge (
+  // Allocations, west to east
+  assign alloc_link[0]                = rob_alloc;
+  assign alloc_fields_link[0].seq     = rob_seq;
+  assign alloc_fields_link[0].header  = rob_header;
+  assign alloc_fields_link[0].last    = rob_last;
+  assign alloc_fields_link[0].frame   = rob_frame;
+  assign alloc_fields_link[0].key     = rob_key;
+  assign alloc_fields_link[0].hit     = rob_hit;
+  assign alloc_fields_link[0].dropped = rob_dropped;
+
+  for (genvar stage = 0; stage < LINK_STAGES; stage++) begin : g_rob_pipe
+    vfu_relay #(
+      .WIDTH ($bits(alloc_fields_t))
+    ) u_rob_pipe (
+      .clk       (clk),
+      .reset     (reset_from[stage]),
+      .valid_in  (alloc_link[stage]),
+      .data_in   (alloc_fields_link[stage]),
+      .valid_out (alloc_link[stage+1]),
+      .data_out  (alloc_fields_link[stage+1])
+    );
+  end
+
+  assign alloc_east        = alloc_link[LINK_STAGES];
+  assign alloc_fields_east = alloc_fields_link[LINK_STAGES];
+
+  // Buffer ready, east to west
+  assign ready_link[0] = rob_ready_east;
+
+  for (genvar stage = 0; stage < LINK_STAGES; stage++) begin : g_ready_pipe
+    vfu_flag_relay #(
+      .WIDTH (1)
+    ) u_ready_pipe (
+      .clk      (clk),
+      .reset    (reset_from[LINK_STAGES-1-stage]),
+      .flag_in  (ready_link[stage]),
+      .flag_out (ready_link[stage+1])
+    );
+  end
+
+  assign rob_ready_west = ready_link[LINK_STAGES];
+
+  // Hit returns, east to west. Only positions with a lane are carried, and
+  // the last stage is the register at the west end.
+  for (genvar position = 0; position < 16; position++) begin : g_return_pack
+    if (position % 2 < LANES) begin : g_lane
+      assign return_link[0][(position / 2) * LANES + position % 2] = hit_return[position];
+      assign hit_return_west[position] = return_link[LINK_STAGES+1][(position / 2) * LANES + position % 2];
+    end else begin : g_absent
+      assign hit_return_west[position] = 1'b0;
+    end
+  end
+
+  for (genvar stage = 0; stage <= LINK_STAGES; stage++) begin : g_return_pipe
+    vfu_flag_relay #(
+      .WIDTH (RETURN_W)
+    ) u_return_pipe (
+      .clk      (clk),
+      .reset    (reset_from[LINK_STAGES-stage]),
+      .flag_in  (return_link[stage]),
+      .flag_out (return_link[stage+1])
+    );
+  end
+
+  // -------------------------------------------------------------------------
+  // East units
+  // -------------------------------------------------------------------------
+
+  logic        brick_sent;
+
+  vfu_result_merge #(
+    .LINK_STAGES  (2 * LINK_STAGES)
+  ) u_result_merge (
     .clk          (clk),
     .reset        (east_reset),
     .reset_next   (east_reset_next),
     .scan_en      (scan_en),
-    .rob_ready    (rob_ready),
-    .rob_alloc    (rob_alloc),
-    .rob_seq      (rob_seq),
-    .rob_header   (rob_header),
-    .rob_last     (rob_last),
-    .rob_frame    (rob_frame),
-    .rob_key      (rob_key),
-    .rob_hit      (rob_hit),
-    .rob_dropped  (rob_dropped),
+    .rob_ready    (rob_ready_east),
+    .rob_alloc    (alloc_east),
+    .rob_seq      (alloc_fields_east.seq),
+    .rob_header   (alloc_fields_east.header),
+    .rob_last     (alloc_fields_east.last),
+    .rob_frame    (alloc_fields_east.frame),
+    .rob_key      (alloc_fields_east.key),
+    .rob_hit      (alloc_fields_east.hit),
+    .rob_dropped  (alloc_fields_east.dropped),
     .result_north (result_from[3]),
     .result_south (result_from[7]),
     .hit_return   (hit_return),
@@ -459,25 +554,6 @@ module vfu_top
     .evict_ready (evict_ready),
     .brick_sent  (brick_sent)
   );
-
-  // Hit returns cross the die flop to flop, from the result merge input
-  // register to one at the west end. A position without a lane is tied low.
-  for (genvar position = 0; position < 16; position++) begin : g_hit_return
-    if (position % 2 < LANES) begin : g_lane
-      logic west;
-
-      always_ff @(posedge clk) begin
-        if (core_reset)
-          west <= 1'b0;
-        else
-          west <= hit_return[position];
-      end
-
-      assign hit_return_west[position] = west;
-    end else begin : g_absent
-      assign hit_return_west[position] = 1'b0;
-    end
-  end
 
   // -------------------------------------------------------------------------
   // Registers and crossings

@@ -8,6 +8,7 @@ module vfu_evict_path
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   reset_next,
 
   input  logic                   word_valid,
   input  logic [2:0]             word_index,
@@ -67,10 +68,9 @@ module vfu_evict_path
   // West input queue
   // ===========================================================================
 
-  // Two entries let the ready come from a register at full rate. It is also
-  // masked with the reset, whose first cycle would otherwise show the ready
-  // registered before it.
-  logic                 ready;
+  // Two entries let the ready come from a register at full rate. The ready
+  // is cleared one cycle ahead of the reset, so that it is low in every cycle
+  // of the reset and still leaves the slice straight from a flop.
   logic [1:0][WORD_W:0] queue_entry;
   logic                 queue_head;
   logic                 queue_tail;
@@ -82,7 +82,6 @@ module vfu_evict_path
   logic                 west_last;
   logic                 west_valid;
 
-  assign evict_in_ready = ready && !reset;
   assign queue_push     = evict_in_valid && evict_in_ready;
   assign west_valid     = queue_count != 2'd0;
   assign west_data      = queue_entry[queue_head][WORD_W-1:0];
@@ -101,12 +100,12 @@ module vfu_evict_path
       queue_head     <= 1'b0;
       queue_tail     <= 1'b0;
       queue_count    <= '0;
-      ready          <= 1'b0;
+      evict_in_ready <= 1'b0;
     end else begin
       queue_head     <= queue_head ^ queue_pop;
       queue_tail     <= queue_tail ^ queue_push;
       queue_count    <= queue_count_next;
-      ready          <= queue_count_next != 2'd2;
+      evict_in_ready <= (queue_count_next != 2'd2) && !reset_next;
     end
   end
 

@@ -21,7 +21,8 @@ module vfu_slice
   input  logic [RECORD_W-1:0]          record_in,
   output logic [RECORD_W-1:0]          record_out,
   // verilator lint_off UNUSEDSIGNAL
-  // The two highest slots arriving on each side have no slot left to move to.
+  // The two highest slots arriving on each side have no slot left to move to,
+  // and with one lane per slice the odd slots and credit bits are not read.
   input  logic [SLOTS*RESULT_W-1:0]    result_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [SLOTS*RESULT_W-1:0]    result_out,
@@ -125,6 +126,7 @@ module vfu_slice
   ) u_payload (
     .clk                 (clk),
     .reset               (reset),
+    .reset_next          (reset_in),
     .issue_valid         (issue_valid),
     .issue_ready         (issue_ready),
     .issue_brick         (issue_brick),
@@ -163,27 +165,34 @@ module vfu_slice
   // ===========================================================================
 
   // Own lanes take slots 0 and 1 straight from the lane result registers.
-  // Slots from the west move up by two, with only their valid bit reset.
+  // Slots from the west move up by two, with only their valid bit reset. A
+  // slot or credit bit of a lane the slices do not have is tied low rather
+  // than registered, so no flop is left with an input the top ties off.
+  // With one lane per slice the odd slots are not read
+  /* verilator lint_off UNUSEDSIGNAL */
   result_t [SLOTS-1:0]               slot_in;
+  /* verilator lint_on UNUSEDSIGNAL */
   result_t [SLOTS-1:0]               slot_out;
   logic    [SLOTS-3:0]               passed_valid;
   logic    [SLOTS-3:0][RESULT_W-2:0] passed_body;
 
   assign slot_in = result_in;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      passed_valid <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS - 2; s++) begin
-        passed_valid[s] <= slot_in[s].valid;
+  for (genvar s = 0; s < SLOTS - 2; s++) begin : g_passed_slot
+    if (s % 2 < LANES) begin : g_lane
+      always_ff @(posedge clk) begin
+        if (reset)
+          passed_valid[s] <= 1'b0;
+        else
+          passed_valid[s] <= slot_in[s].valid;
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS - 2; s++) begin
-      passed_body[s] <= slot_in[s][RESULT_W-2:0];
+      always_ff @(posedge clk) begin
+        passed_body[s] <= slot_in[s][RESULT_W-2:0];
+      end
+    end else begin : g_absent
+      assign passed_valid[s] = 1'b0;
+      assign passed_body[s]  = '0;
     end
   end
 
@@ -206,11 +215,16 @@ module vfu_slice
 
   logic [SLOTS-3:0] passed_credit;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      passed_credit <= '0;
-    end else begin
-      passed_credit <= credit_in[SLOTS-3:0];
+  for (genvar s = 0; s < SLOTS - 2; s++) begin : g_passed_credit
+    if (s % 2 < LANES) begin : g_lane
+      always_ff @(posedge clk) begin
+        if (reset)
+          passed_credit[s] <= 1'b0;
+        else
+          passed_credit[s] <= credit_in[s];
+      end
+    end else begin : g_absent
+      assign passed_credit[s] = 1'b0;
     end
   end
 

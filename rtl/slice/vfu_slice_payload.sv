@@ -10,6 +10,7 @@ module vfu_slice_payload
 ) (
   input  logic                                clk,
   input  logic                                reset,
+  input  logic                                reset_next,
 
   input  logic [LANES-1:0]                    issue_valid,
   output logic [LANES-1:0]                    issue_ready,
@@ -236,6 +237,7 @@ module vfu_slice_payload
   vfu_evict_path u_evict_path (
     .clk             (clk),
     .reset           (reset),
+    .reset_next      (reset_next),
     .word_valid      (capture),
     .word_index      (capture_bank),
     .word_data       (bank_data),

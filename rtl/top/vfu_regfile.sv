@@ -57,6 +57,8 @@ module vfu_regfile (
   logic [9:0] data_word;
   logic [1:0] data_lanes;
   logic       counter_wait;
+  logic       ready_q;
+  logic       counter_wait_next;
 
   logic       write_enable;
   logic       ctrl_write;
@@ -105,15 +107,31 @@ module vfu_regfile (
   end
 
   // A counter read holds the bus until its value has crossed
-  always_ff @(posedge clk) begin
-    if (reset || status_done)
-      counter_wait <= 1'b0;
+  always_comb begin
+    if (status_done)
+      counter_wait_next = 1'b0;
     else if (hready && accept && counter_read)
-      counter_wait <= 1'b1;
+      counter_wait_next = 1'b1;
+    else
+      counter_wait_next = counter_wait;
   end
 
-  assign hreadyout = ~reset & ~counter_wait;
-  assign hresp     = 1'b0;
+  // hreadyout comes from a flop gated by the synchronous reset, which is a
+  // flop too, so no path runs from the reset pin to the bus and the output
+  // is low in every cycle of the reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      counter_wait <= 1'b0;
+      ready_q      <= 1'b0;
+    end else begin
+      counter_wait <= counter_wait_next;
+      ready_q      <= ~counter_wait_next;
+    end
+  end
+
+  assign hreadyout = ready_q & ~reset;
+
+  assign hresp = 1'b0;
 
   // Register writes
   assign write_enable = data_valid & data_write;

@@ -5,7 +5,10 @@
 
 module vfu_result_merge
   import vfu_pkg::*;
-(
+#(
+  parameter int LINK_STAGES = 0
+) (
+
   input  logic                       clk,
   input  logic                       reset,
   input  logic                       reset_next,
@@ -38,9 +41,10 @@ module vfu_result_merge
   localparam int INPUTS  = 2 * SLOTS;
   localparam int ENTRIES = ROB_DEPTH;
 
-  // Two allocations can be on their way when the front end samples
-  // rob_ready: one in the allocation register and one on the wire.
-  localparam int READY_LIMIT = ROB_DEPTH - 2;
+  // The count behind rob_ready misses the allocation the front end makes on
+  // seeing it, the one in rob_alloc, the one in the allocation register and
+  // one more per register stage of the allocation and ready links.
+  localparam int READY_LIMIT = ROB_DEPTH - 3 - LINK_STAGES;
 
   // -------------------------------------------------------------------------
   // Allocation register
@@ -88,7 +92,10 @@ module vfu_result_merge
   // Result input register
   // -------------------------------------------------------------------------
 
+  // With one lane per slice the odd slots are not read
+  /* verilator lint_off UNUSEDSIGNAL */
   result_t [INPUTS-1:0]            slot;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic    [INPUTS-1:0]            slot_valid_q;
   logic    [INPUTS-1:0][SEQ_W-1:0] slot_seq_q;
   logic    [INPUTS-1:0][1:0]       slot_pixels_q;
@@ -96,22 +103,29 @@ module vfu_result_merge
 
   assign slot = {result_south, result_north};
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < INPUTS; s++) begin
-      if (reset)
-        slot_valid_q[s] <= 1'b0;
-      else
-        slot_valid_q[s] <= slot[s].valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < INPUTS; s++) begin
-      if (slot[s].valid) begin
-        slot_seq_q[s]    <= slot[s].seq;
-        slot_pixels_q[s] <= slot[s].pixels;
-        slot_data_q[s]   <= {slot[s].fresh, slot[s].value, slot[s].label};
+  // Slots of a lane the slices do not have are constant, so they are tied
+  // here instead of registered.
+  for (genvar s = 0; s < INPUTS; s++) begin : g_slot
+    if (s % 2 < LANES) begin : g_lane
+      always_ff @(posedge clk) begin
+        if (reset)
+          slot_valid_q[s] <= 1'b0;
+        else
+          slot_valid_q[s] <= slot[s].valid;
       end
+
+      always_ff @(posedge clk) begin
+        if (slot[s].valid) begin
+          slot_seq_q[s]    <= slot[s].seq;
+          slot_pixels_q[s] <= slot[s].pixels;
+          slot_data_q[s]   <= {slot[s].fresh, slot[s].value, slot[s].label};
+        end
+      end
+    end else begin : g_absent
+      assign slot_valid_q[s]  = 1'b0;
+      assign slot_seq_q[s]    = '0;
+      assign slot_pixels_q[s] = '0;
+      assign slot_data_q[s]   = '0;
     end
   end
 
