@@ -1,0 +1,2068 @@
+// ---------------------------------------------------------------------------
+// vfu_tb.sv
+// Self-checking testbench of vfu_top
+// ---------------------------------------------------------------------------
+
+module vfu_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import vfu_reference::*;
+  import vfu_scene::*;
+
+  // =========================================================================
+  // Design ports
+  // =========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         hclk;
+  logic         hresetn;
+
+  logic [319:0] pix_tdata;
+  logic         pix_tvalid;
+  logic         pix_tready;
+  logic         pix_tlast;
+  logic         pix_tuser;
+
+  logic [95:0]  res_tdata;
+  logic         res_tvalid;
+  logic         res_tready;
+  logic         res_tlast;
+  logic         res_tuser;
+
+  logic [127:0] evict_data;
+  logic         evict_valid;
+  logic         evict_ready;
+  logic         evict_last;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+
+  logic         scan_en;
+  logic         scan_mode;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+
+  vfu_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .pix_tdata     (pix_tdata),
+    .pix_tvalid    (pix_tvalid),
+    .pix_tready    (pix_tready),
+    .pix_tlast     (pix_tlast),
+    .pix_tuser     (pix_tuser),
+    .res_tdata     (res_tdata),
+    .res_tvalid    (res_tvalid),
+    .res_tready    (res_tready),
+    .res_tlast     (res_tlast),
+    .res_tuser     (res_tuser),
+    .evict_data    (evict_data),
+    .evict_valid   (evict_valid),
+    .evict_ready   (evict_ready),
+    .evict_last    (evict_last),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // The design is the only slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  // =========================================================================
+  // Registers and limits
+  // =========================================================================
+
+  localparam bit [11:0] CTRL      = 12'h000;
+  localparam bit [11:0] STATUS    = 12'h004;
+  localparam bit [11:0] CARVE     = 12'h008;
+  localparam bit [11:0] CLAMP     = 12'h00C;
+  localparam bit [11:0] BEATS     = 12'h020;
+  localparam bit [11:0] HEADERS   = 12'h024;
+  localparam bit [11:0] OUTSIDE   = 12'h028;
+  localparam bit [11:0] EVICTIONS = 12'h02C;
+  localparam bit [11:0] STALLS    = 12'h030;
+
+  localparam bit [31:0] CARVE_DEFAULT = 32'h0000_0807;
+  localparam bit [31:0] CLAMP_DEFAULT = 32'h0000_7F80;
+
+  localparam int CORE_RESET_CYCLES   = 16;
+  localparam int FABRIC_RESET_CYCLES = 8;
+  localparam int LATENCY_LIMIT       = 27;
+  localparam int FRONT_CYCLES        = 11;
+
+  // =========================================================================
+  // Bench state
+  // =========================================================================
+
+  typedef struct packed {
+    bit [319:0] data;
+    bit         user;
+    bit         last;
+    bit         probe;
+    bit [1:0]   mark;
+  } beat_t;
+
+  fusion_model  model;
+  random_source dice;
+  string        test;
+  real          clk_period;
+  real          hclk_period;
+  longint       cycle;
+  bit           judging;
+  int           errors;
+
+  // pixel source
+  beat_t        source_queue[$];
+  beat_t        next_beat;
+  bit           next_result_ready;
+  bit           next_evict_ready;
+  bit           offering;
+  int           source_gap;
+  bit           source_enable;
+  bit           headers_held;
+
+  // result sink
+  beat_record   expected[$];
+  beat_record   probe_records[$];
+  int           result_ready_percent;
+  bit           result_stop;
+  longint       head_valid_cycle;
+  longint       quiet_result_cycles;
+
+  // eviction sink
+  int           evict_ready_percent;
+  bit           evict_stop;
+  bit [127:0]   evict_words[8];
+  int           evict_count;
+
+  // resets
+  int           core_reset_edges;
+  int           core_release_edges;
+  bit           core_in_reset;
+  bit           core_released_once;
+
+  // counters the design keeps, as seen at the ports
+  int           pixel_beats_seen;
+  int           headers_seen;
+  int           evictions_seen;
+  int           stalls_sure;
+  int           stalls_unsure;
+
+  // register contents written by the bench
+  bit [31:0]    carve_register;
+  bit [31:0]    clamp_register;
+
+  // latency and throughput
+  longint       ready_low_total;
+  longint       ready_low_at[8192];
+  longint       result_hold_total;
+  longint       evict_hold_total;
+  int           latency_largest;
+  int           latency_beats;
+  bit           latency_enforced;
+  bit           measuring;
+  longint       window_cycles;
+  longint       window_beats;
+  longint       window_pixel_beats;
+  longint       window_stalls;
+
+  // =========================================================================
+  // Clocks
+  // =========================================================================
+
+  initial begin
+    real edge_time;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.6896;
+    edge_time = 0.0;
+    forever begin
+      edge_time += clk_period / 2.0;
+      #(edge_time - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    hclk = 1'b0;
+    hclk_period = 2.5;
+    edge_time = 0.37;
+    forever begin
+      #(edge_time - $realtime);
+      hclk = ~hclk;
+      edge_time += hclk_period / 2.0;
+    end
+  end
+
+  // =========================================================================
+  // Reporting
+  // =========================================================================
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  function automatic void deliver(bit [31:0] carve, bit [31:0] clamp);
+    snapshot value = new(carve, clamp);
+    model.deliver(value);
+  endfunction
+
+  function automatic bit [31:0] carve_value(int carve_n, int free_class, int free_step);
+    return {16'h0000, free_step[7:0], free_class[3:0], 1'b0, carve_n[2:0]};
+  endfunction
+
+  function automatic bit [31:0] clamp_value(int low, int high);
+    return {16'h0000, high[7:0], low[7:0]};
+  endfunction
+
+  // =========================================================================
+  // Port monitor and drivers, clk domain
+  // =========================================================================
+
+  function automatic bit stalled_between(longint first, longint last);
+    if (cycle - first >= 8000)
+      return 1;
+    return ready_low_at[last % 8192] != ready_low_at[first % 8192];
+  endfunction
+
+  function automatic void observe_pixels();
+    beat_record record;
+    if (!(pix_tvalid === 1'b1 && pix_tready === 1'b1))
+      return;
+    if (!offering) begin
+      fail("pixel handshake without a beat on offer");
+      return;
+    end
+    offering = 0;
+    if (!rst_n || core_in_reset) begin
+      if (!rst_n && core_reset_edges > 3)
+        fail($sformatf("pixel beat accepted %0d edges into a core reset", core_reset_edges));
+      void'(source_queue.pop_front());
+      return;
+    end
+    record = model.accept(source_queue[0].data, source_queue[0].user, source_queue[0].last,
+                          source_queue[0].probe);
+    record.accepted_cycle = cycle;
+    if (source_queue[0].mark == 2'd1)
+      measuring = 1;
+    if (source_queue[0].mark == 2'd2)
+      measuring = 0;
+    void'(source_queue.pop_front());
+    expected.push_back(record);
+    if (record.header)
+      headers_seen++;
+    else
+      pixel_beats_seen++;
+    if (measuring) begin
+      window_beats++;
+      if (!record.header)
+        window_pixel_beats++;
+    end
+  endfunction
+
+  function automatic void observe_results();
+    beat_record record;
+    if (res_tvalid === 1'b1 && head_valid_cycle < 0)
+      head_valid_cycle = cycle;
+    if (!(res_tvalid === 1'b1 && res_tready === 1'b1))
+      return;
+    if (!rst_n || core_in_reset) begin
+      head_valid_cycle = -1;
+      return;
+    end
+    if (expected.size() == 0) begin
+      fail($sformatf("result beat 0x%024h with no input beat outstanding", res_tdata));
+      head_valid_cycle = -1;
+      return;
+    end
+    record = expected.pop_front();
+    record.arrived = 1;
+    record.seen = res_tdata;
+    if (record.probe)
+      probe_records.push_back(record);
+    quiet_result_cycles = 0;
+    if ($isunknown({res_tdata, res_tlast, res_tuser}))
+      fail($sformatf("result of beat %0d has unknown bits: 0x%024h", record.number, res_tdata));
+    else
+      model.check_result(record, res_tdata, res_tuser, res_tlast);
+
+    begin
+      int latency = int'(head_valid_cycle - record.accepted_cycle);
+      bit stalled = stalled_between(record.accepted_cycle, record.accepted_cycle + FRONT_CYCLES + 1) ||
+                    result_hold_total != 0 || evict_hold_total != 0;
+      record.stalled = stalled;
+      if (!stalled) begin
+        latency_beats++;
+        if (latency > latency_largest)
+          latency_largest = latency;
+        if (latency_enforced && latency > LATENCY_LIMIT)
+          fail($sformatf("beat %0d met no stall at the ports but took %0d cycles (accepted at cycle %0d, result valid at %0d)",
+                         record.number, latency, record.accepted_cycle, head_valid_cycle));
+      end
+    end
+    head_valid_cycle = -1;
+  endfunction
+
+  function automatic void observe_evictions();
+    if (!(evict_valid === 1'b1 && evict_ready === 1'b1))
+      return;
+    if (!rst_n || core_in_reset)
+      return;
+    if ($isunknown({evict_data, evict_last})) begin
+      fail($sformatf("eviction beat %0d has unknown bits", evict_count));
+      return;
+    end
+    evict_words[evict_count] = evict_data;
+    evict_count++;
+    if (evict_last !== (evict_count == 8)) begin
+      fail($sformatf("evict_last is %0b on beat %0d of a brick", evict_last, evict_count));
+      evict_count = 0;
+      return;
+    end
+    if (evict_count == 8) begin
+      evict_count = 0;
+      evictions_seen++;
+      model.evict(evict_words);
+    end
+  endfunction
+
+  // Port states during a core reset and after it, counted in edges of clk
+  function automatic void check_reset_outputs();
+    if (!judging)
+      return;
+    if ($isunknown({pix_tready, res_tvalid, evict_valid}))
+      fail($sformatf("control output unknown at cycle %0d: pix_tready %b res_tvalid %b evict_valid %b",
+                     cycle, pix_tready, res_tvalid, evict_valid));
+    if (!rst_n && core_reset_edges > 3 && pix_tready !== 1'b0)
+      fail($sformatf("pix_tready high %0d edges into a core reset", core_reset_edges));
+    if (!rst_n && core_reset_edges > 8 && (res_tvalid !== 1'b0 || evict_valid !== 1'b0))
+      fail($sformatf("output stream valid %0d edges into a core reset: res_tvalid %b evict_valid %b",
+                     core_reset_edges, res_tvalid, evict_valid));
+    if (rst_n && core_release_edges <= 128 && core_released_once && pix_tready !== 1'b0)
+      fail($sformatf("pix_tready high %0d cycles after a core reset", core_release_edges));
+  endfunction
+
+  function automatic void count_stalls();
+    if (pix_tready === 1'b0)
+      ready_low_total++;
+    ready_low_at[cycle % 8192] = ready_low_total;
+    if (res_tvalid === 1'b1 && res_tready !== 1'b1)
+      result_hold_total++;
+    if (evict_valid === 1'b1 && evict_ready !== 1'b1)
+      evict_hold_total++;
+    if (!rst_n || core_in_reset)
+      return;
+    if (pix_tvalid === 1'b1 && pix_tready === 1'b0) begin
+      if (core_release_edges > 8)
+        stalls_sure++;
+      else
+        stalls_unsure++;
+      if (measuring)
+        window_stalls++;
+    end
+    if (measuring)
+      window_cycles++;
+  endfunction
+
+  function automatic void drive_source();
+    bit start;
+    if (offering)
+      return;
+    start = source_enable && source_queue.size() != 0 && !(source_queue[0].user && headers_held) &&
+            !dice.chance(source_gap);
+    if (start) begin
+      offering = 1;
+      next_beat = source_queue[0];
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+    end
+    else if (core_in_reset) begin
+      core_release_edges++;
+      if (core_release_edges > 8)
+        core_in_reset = 0;
+    end
+    else
+      core_release_edges++;
+    if (expected.size() != 0 && res_tready === 1'b1)
+      quiet_result_cycles++;
+
+    count_stalls();
+    check_reset_outputs();
+    observe_pixels();
+    observe_results();
+    observe_evictions();
+    drive_source();
+    next_result_ready = !result_stop && dice.chance(result_ready_percent);
+    next_evict_ready = !evict_stop && dice.chance(evict_ready_percent);
+  end
+
+  // Inputs change a quarter period after the edge, clear of every sampling
+  // edge in RTL and netlist runs alike.
+  always @(posedge clk) begin
+    #(clk_period / 4.0);
+    pix_tvalid = offering;
+    pix_tdata = next_beat.data;
+    pix_tuser = next_beat.user;
+    pix_tlast = next_beat.last;
+    res_tready = next_result_ready;
+    evict_ready = next_evict_ready;
+  end
+
+  // =========================================================================
+  // AHB-Lite master, hclk domain
+  // =========================================================================
+
+  typedef struct packed {
+    bit        write;
+    bit [11:0] address;
+    bit [2:0]  size;
+    bit [31:0] data;
+  } access_t;
+
+  function automatic void bus_address(access_t access);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = access.address;
+    ahb_hwrite = access.write;
+    ahb_hsize = access.size;
+  endfunction
+
+  task automatic bus_step(inout int waited);
+    do begin
+      @(posedge hclk);
+      waited++;
+    end while (ahb_hreadyout !== 1'b1 && waited < 4000);
+  endtask
+
+  function automatic void bus_response(access_t access, inout bit [31:0] reads[$]);
+    if (ahb_hresp !== 1'b0)
+      fail($sformatf("bus access to 0x%03h gave hresp %b", access.address, ahb_hresp));
+    if (access.write)
+      return;
+    if ($isunknown(ahb_hrdata))
+      fail($sformatf("read of 0x%03h returned unknown bits %h", access.address, ahb_hrdata));
+    reads.push_back(ahb_hrdata);
+  endfunction
+
+  // Accesses back to back, each address phase beside the previous data phase
+  task automatic bus_pipeline(input access_t list[$], output bit [31:0] reads[$]);
+    int waited = 0;
+    reads.delete();
+    @(posedge hclk);
+    #(hclk_period / 4.0);
+    bus_address(list[0]);
+    foreach (list[i]) begin
+      bus_step(waited);
+      if (i > 0)
+        bus_response(list[i - 1], reads);
+      #(hclk_period / 4.0);
+      ahb_hwdata = list[i].write ? list[i].data : 32'h0;
+      if (i + 1 < list.size())
+        bus_address(list[i + 1]);
+      else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+    end
+    bus_step(waited);
+    bus_response(list[list.size() - 1], reads);
+    if (waited >= 4000)
+      fail($sformatf("bus access to 0x%03h never completed", list[0].address));
+  endtask
+
+  task automatic bus_access(input bit write, input bit [11:0] address, input bit [2:0] size,
+                            input bit [31:0] data, output bit [31:0] read_data);
+    access_t   list[$];
+    bit [31:0] reads[$];
+    list.push_back('{write, address, size, data});
+    bus_pipeline(list, reads);
+    read_data = reads.size() != 0 ? reads[0] : 32'h0;
+  endtask
+
+  task automatic register_write(input bit [11:0] address, input bit [31:0] value);
+    bit [31:0] ignored;
+    bus_access(1'b1, address, 3'd2, value, ignored);
+    if (address == CARVE)
+      carve_register = value;
+    if (address == CLAMP)
+      clamp_register = value;
+  endtask
+
+  task automatic register_read(input bit [11:0] address, output bit [31:0] value);
+    bus_access(1'b0, address, 3'd2, 32'h0, value);
+  endtask
+
+  task automatic expect_register(input bit [11:0] address, input bit [31:0] value, input bit [31:0] mask, input string what);
+    bit [31:0] seen;
+    register_read(address, seen);
+    if ((seen & mask) !== (value & mask))
+      fail($sformatf("%s: register 0x%03h expected 0x%08h seen 0x%08h (mask 0x%08h)", what, address, value, seen, mask));
+  endtask
+
+  // Wait for the end of a snapshot transfer
+  task automatic await_transfer();
+    bit [31:0] status;
+    int polls = 0;
+    do begin
+      register_read(STATUS, status);
+      polls++;
+    end while (status[1:0] != 0 && polls < 400);
+    if (polls >= 400)
+      fail("STATUS never showed the snapshot transfer complete");
+  endtask
+
+  // Registers to the core, applied at the next header
+  task automatic configure(input bit [31:0] carve, input bit [31:0] clamp);
+    snapshot value = new(carve, clamp);
+    register_write(CARVE, carve);
+    register_write(CLAMP, clamp);
+    register_write(CTRL, 32'h1);
+    await_transfer();
+    model.deliver(value);
+  endtask
+
+  // =========================================================================
+  // Resets
+  // =========================================================================
+
+  function automatic void core_reset_begin(bit keep_source);
+    core_in_reset = 1;
+    core_reset_edges = 0;
+    model.reset_core();
+    expected.delete();
+    evict_count = 0;
+    head_valid_cycle = -1;
+    pixel_beats_seen = 0;
+    headers_seen = 0;
+    evictions_seen = 0;
+    stalls_sure = 0;
+    stalls_unsure = 0;
+    if (!keep_source) begin
+      source_queue.delete();
+      offering = 0;
+      pix_tvalid = 1'b0;
+    end
+  endfunction
+
+  // The core fetches the register contents once it leaves reset
+  function automatic void core_reset_end();
+    snapshot value = new(carve_register, clamp_register);
+    model.deliver(value);
+  endfunction
+
+  task automatic pulse_core_reset(input int cycles, input bit keep_source = 0);
+    rst_n = 1'b0;
+    core_reset_begin(keep_source);
+    #(cycles * clk_period);
+    rst_n = 1'b1;
+    core_reset_end();
+  endtask
+
+  task automatic pulse_fabric_reset(input int cycles);
+    hresetn = 1'b0;
+    carve_register = CARVE_DEFAULT;
+    clamp_register = CLAMP_DEFAULT;
+    #(cycles * hclk_period);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic await_ready(input int limit = 4000);
+    int waited = 0;
+    while (pix_tready !== 1'b1 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("pix_tready did not rise within %0d cycles", limit));
+  endtask
+
+  task automatic start_up(input int core_cycles, input int fabric_cycles);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    judging = 0;
+    fork
+      #(fabric_cycles * hclk_period + 0.11) hresetn = 1'b1;
+      #(core_cycles * clk_period + 0.05) rst_n = 1'b1;
+    join
+    core_reset_end();
+    repeat (4)
+      @(posedge clk);
+    judging = 1;
+    await_ready();
+  endtask
+
+  // =========================================================================
+  // Traffic helpers
+  // =========================================================================
+
+  function automatic void queue_beat(bit [319:0] data, bit user, bit last, bit probe = 0, bit [1:0] mark = 0);
+    beat_t beat;
+    beat.data = data;
+    beat.user = user;
+    beat.last = last;
+    beat.probe = probe;
+    beat.mark = mark;
+    source_queue.push_back(beat);
+  endfunction
+
+  function automatic void queue_header(camera view, int frame, bit [1:0] mark = 0);
+    queue_beat(view.build(frame), 1'b1, 1'b0, 1'b0, mark);
+  endfunction
+
+  function automatic void queue_pixels(bit [159:0] first, bit [159:0] second, bit last = 0, bit probe = 0);
+    queue_beat({second, first}, 1'b0, last, probe);
+  endfunction
+
+  function automatic void random_evidence(output int evidence[CLASSES]);
+    for (int c = 0; c < CLASSES; c++)
+      evidence[c] = dice.between(-70, 70);
+  endfunction
+
+  function automatic camera directed_view(real x, real y, real z);
+    camera view = new();
+    view.place(x, y, z);
+    return view;
+  endfunction
+
+  function automatic bit [159:0] aimed_pixel(camera view, bit [29:0] brick, int position, int evidence[CLASSES]);
+    int u;
+    int v;
+    int depth;
+    int x = 2 * int'(brick[10:0]) + (position & 1);
+    int y = 2 * int'(brick[21:11]) + ((position >> 1) & 1);
+    int z = 2 * int'(brick[29:22]) + ((position >> 2) & 1);
+    if (!view.aim(x, y, z, u, v, depth))
+      fail($sformatf("bench cannot aim at voxel (%0d, %0d, %0d)", x, y, z));
+    return pixel_bits(evidence, depth, u, v);
+  endfunction
+
+  function automatic bit [159:0] aimed_random(camera view, bit [29:0] brick, int position);
+    int evidence[CLASSES];
+    random_evidence(evidence);
+    return aimed_pixel(view, brick, position, evidence);
+  endfunction
+
+  // Frame of a scene in raster order, two pixels a beat
+  function automatic void queue_frame(camera view, scene world, int frame, int width, int height, bit [1:0] mark = 0);
+    queue_header(view, frame, mark);
+    for (int v = 0; v < height; v++)
+      for (int u = 0; u < width; u += 2)
+        queue_pixels(world.pixel(view, u, v), world.pixel(view, u + 1, v), v == height - 1 && u == width - 2);
+  endfunction
+
+  task automatic await_results(input int limit = 20000);
+    quiet_result_cycles = 0;
+    while ((expected.size() != 0 || source_queue.size() != 0 || offering) && quiet_result_cycles < limit)
+      @(posedge clk);
+    if (quiet_result_cycles >= limit)
+      fail($sformatf("no result for %0d cycles with %0d beats outstanding (oldest beat %0d) and %0d waiting at the source",
+                     limit, expected.size(), expected.size() != 0 ? expected[0].number : -1, source_queue.size()));
+  endtask
+
+  task automatic await_source(input int limit = 200000);
+    int waited = 0;
+    while ((source_queue.size() != 0 || offering) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("the source still held %0d beats after %0d cycles", source_queue.size(), limit));
+  endtask
+
+  // Every brick touched before the barrier must leave through the eviction port
+  task automatic await_flush(input int barrier, input int limit = 60000);
+    int waited = 0;
+    while (model.unflushed(barrier, 0) != 0 && waited < limit) begin
+      repeat (128)
+        @(posedge clk);
+      waited += 128;
+    end
+    void'(model.unflushed(barrier, 1));
+    repeat (64)
+      @(posedge clk);
+  endtask
+
+  task automatic flush(input bit wait_for_evictions = 1);
+    int barrier = model.beats;
+    register_write(CTRL, 32'h2);
+    await_transfer();
+    if (wait_for_evictions)
+      await_flush(barrier);
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] value;
+    register_read(BEATS, value);
+    if (value != pixel_beats_seen)
+      fail($sformatf("BEATS expected %0d seen %0d", pixel_beats_seen, value));
+    register_read(HEADERS, value);
+    if (value != headers_seen)
+      fail($sformatf("HEADERS expected %0d seen %0d", headers_seen, value));
+    register_read(EVICTIONS, value);
+    if (value != evictions_seen)
+      fail($sformatf("EVICTIONS expected %0d seen %0d", evictions_seen, value));
+    register_read(STALLS, value);
+    if (value < stalls_sure || value > stalls_sure + stalls_unsure)
+      fail($sformatf("STALLS expected %0d (up to %0d more) seen %0d", stalls_sure, stalls_unsure, value));
+    register_read(OUTSIDE, value);
+    if (value != model.outside_least)
+      fail($sformatf("OUTSIDE expected %0d seen %0d", model.outside_least, value));
+  endtask
+
+  // Drain, flush every brick, and compare the counters
+  task automatic finish_traffic();
+    await_results();
+    result_stop = 0;
+    evict_stop = 0;
+    result_ready_percent = 100;
+    evict_ready_percent = 100;
+    flush();
+    if (model.resident() != 0)
+      foreach (model.histories[brick])
+        if (model.histories[brick].latest_start() < model.histories[brick].updates.size()) begin
+          fail($sformatf("%s still holds updates after the final flush", brick_text(brick)));
+          break;
+        end
+    check_counters();
+  endtask
+
+  // =========================================================================
+  // Run: workload
+  // =========================================================================
+
+  // Bricks that each frame touches, and those never touched before
+  function automatic void scene_statistics(bit [31:0] carve, bit [31:0] clamp);
+    fusion_model  trial = new();
+    bit           known[bit [29:0]];
+    bit           frame_bricks[bit [29:0]];
+    int           fresh = 0;
+    int           pixels = 0;
+    int           frame = -1;
+    snapshot      value = new(carve, clamp);
+    trial.deliver(value);
+    foreach (source_queue[i]) begin
+      beat_record record = trial.accept(source_queue[i].data, source_queue[i].user, source_queue[i].last);
+      trial.histories.delete();
+      if (source_queue[i].user || i == source_queue.size() - 1) begin
+        if (frame >= 0)
+          $display("scene: frame %0d touches %0d bricks, %0d of them new, %0.3f new a pixel",
+                   frame, frame_bricks.num(), fresh, pixels == 0 ? 0.0 : real'(fresh) / pixels);
+        frame_bricks.delete();
+        fresh = 0;
+        pixels = 0;
+        frame++;
+        continue;
+      end
+      pixels += 2;
+      foreach (record.entries[e]) begin
+        bit [29:0] brick = brick_of(record.entries[e].key);
+        frame_bricks[brick] = 1;
+        if (!known.exists(brick)) begin
+          known[brick] = 1;
+          fresh++;
+        end
+      end
+    end
+    $display("scene: %0d bricks in all", known.num());
+  endfunction
+
+  task automatic run_workload();
+    scene   world = new(11);
+    camera  view = new();
+    int     frames = 12;
+    int     width = 96;
+    int     height = 48;
+    real    shift = 11.0;
+    real    pixels_per_cycle;
+    longint first_cycle;
+
+    void'($value$plusargs("frames=%d", frames));
+    void'($value$plusargs("width=%d", width));
+    void'($value$plusargs("height=%d", height));
+    void'($value$plusargs("shift=%f", shift));
+    world.set_room(960.0, 900.0, 40.0, 1110.0, 1400.0, 90.0);
+    world.add_box(1095.0, 1000.0, 40.0, 1110.0, 1030.0, 70.0, 5);
+    world.add_box(1090.0, 1090.0, 40.0, 1100.0, 1105.0, 55.0, 6);
+    world.add_box(1098.0, 1160.0, 40.0, 1110.0, 1200.0, 80.0, 7);
+    view.fx = 132.0;
+    view.fy = 132.0;
+    view.cx = width / 2.0;
+    view.cy = height / 2.0;
+
+    // camera facing the x axis, sliding along y
+    for (int frame = 0; frame < frames; frame++) begin
+      view.place(1058.0 + 4.0 * $sin(0.7 * frame), 960.0 + shift * frame, 60.0);
+      view.look(0.0, 0.30);
+      queue_frame(view, world, frame, width, height, frame == 0 ? 2'd1 : 2'd0);
+    end
+    source_queue[source_queue.size() - 1].mark = 2'd2;
+    if ($test$plusargs("scene_stats")) begin
+      scene_statistics(CARVE_DEFAULT, CLAMP_DEFAULT);
+      if ($test$plusargs("scene_only"))
+        conclude();
+    end
+    first_cycle = cycle;
+    await_source(2000000);
+    measuring = 0;
+    await_results();
+    $display("workload: %0d cycles, %0d beats in the window, %0d stall cycles, largest latency %0d over %0d unstalled beats",
+             cycle - first_cycle, window_beats, window_stalls, latency_largest, latency_beats);
+    finish_traffic();
+
+    pixels_per_cycle = window_cycles == 0 ? 0.0 : 2.0 * window_pixel_beats / window_cycles;
+    $display("FIGURE pixels_per_lane_cycle %0.4f", pixels_per_cycle / vfu_pkg::LANES);
+    $display("FIGURE stall_share %0.4f", window_beats == 0 ? 0.0 : real'(window_stalls) / (window_stalls + window_beats));
+    $display("FIGURE split_rate %0.4f", model.pixel_beats == 0 ? 0.0 : real'(model.split_beats) / model.pixel_beats);
+    $display("FIGURE allocation_rate %0.4f", model.pixel_beats == 0 ? 0.0 : real'(model.evictions) / (2.0 * model.pixel_beats));
+    $display("FIGURE evicted_bricks %0d", model.evictions);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // =========================================================================
+  // Run: latency
+  // =========================================================================
+
+  // Bricks whose lane is fixed by their slice, so that no two lanes of one
+  // slice meet on a bank.
+  function automatic bit [29:0] latency_brick(int index, int bz);
+    int slice = index % 8;
+    int lane = slice < 4 ? 0 : 1;
+    return brick_in(slice, lane, (index * 37) % 128, 750, 750, bz);
+  endfunction
+
+  task automatic run_latency();
+    camera view = directed_view(1600.0, 1488.0, 36.0);
+    int runs = 12;
+
+    void'($value$plusargs("runs=%d", runs));
+    configure(carve_value(1, 0, 8), CLAMP_DEFAULT);
+    queue_header(view, 1);
+    await_results();
+    latency_largest = 0;
+    latency_beats = 0;
+    latency_enforced = 1;
+
+    // sparse hits, one beat every few cycles
+    for (int i = 0; i < 64; i++) begin
+      bit [29:0] first = latency_brick(i, 50);
+      bit [29:0] second = latency_brick(i + 3, 50);
+      queue_pixels(aimed_random(view, first, 5), aimed_random(view, second, 6));
+    end
+    source_gap = 60;
+    await_results();
+
+    // hit and carve sample of both pixels in one lane, beat after beat
+    source_gap = 0;
+    for (int r = 0; r < runs; r++) begin
+      bit [29:0] brick = latency_brick(r, 50 + r % 3);
+      for (int beat = 0; beat < 6; beat++)
+        queue_pixels(aimed_random(view, brick, 4 + (beat & 1)), aimed_random(view, brick, 6 + (beat & 1)));
+      for (int idle = 0; idle < 24; idle++)
+        queue_pixels(pixel_bits('{default: 0}, 0, 0, 0), pixel_bits('{default: 0}, 0, 0, 0));
+    end
+    await_results();
+
+    // dense traffic spread over the slices
+    for (int i = 0; i < 160; i++) begin
+      bit [29:0] first = latency_brick(i, 51);
+      bit [29:0] second = latency_brick(i + 1, 52);
+      queue_pixels(aimed_random(view, first, 4 + i % 4), aimed_random(view, second, 4 + (i + 1) % 4));
+    end
+    await_results();
+    latency_enforced = 0;
+    $display("latency: %0d beats met no stall at the ports", latency_beats);
+    if (latency_beats < 100)
+      fail($sformatf("only %0d beats met no stall, too few to judge the latency", latency_beats));
+    $display("FIGURE latency_cycles %0d", latency_largest);
+    finish_traffic();
+  endtask
+
+  // =========================================================================
+  // Run: table
+  // =========================================================================
+
+  function automatic bit [159:0] no_return();
+    int evidence[CLASSES];
+    random_evidence(evidence);
+    return pixel_bits(evidence, 0, 0, 0);
+  endfunction
+
+  function automatic void queue_idle(int beats);
+    repeat (beats)
+      queue_pixels(no_return(), no_return());
+  endfunction
+
+  // Port-level forms of the directed tests of the protocol model
+  task automatic protocol_cases(camera view);
+    bit [29:0] way[4];
+    bit [29:0] twin;
+    bit [29:0] brick;
+
+    // P1: twin into a set of recently hit bricks, then a fourth lane 0 key
+    for (int gap = 1; gap <= 4; gap++) begin
+      for (int w = 0; w < 4; w++)
+        way[w] = brick_in(0, 0, 20 + gap, 750, 750, 50 + w);
+      twin = {way[0][29:11], way[0][10:0] + 11'd8};
+      for (int round = 0; round < 2; round++)
+        for (int w = 0; w < 3; w++)
+          queue_pixels(aimed_random(view, way[w], round), no_return());
+      queue_pixels(aimed_random(view, twin, 0), no_return());
+      queue_idle(gap - 1);
+      queue_pixels(aimed_random(view, way[3], 0), no_return());
+      queue_pixels(aimed_random(view, twin, 0), aimed_random(view, way[0], 1));
+      await_results();
+    end
+
+    // P4: second update on the next cycle, third two cycles later
+    brick = brick_in(1, 0, 60, 750, 750, 50);
+    queue_pixels(aimed_random(view, brick, 4), no_return());
+    queue_pixels(aimed_random(view, brick, 4), no_return());
+    queue_idle(1);
+    queue_pixels(aimed_random(view, brick, 4), no_return());
+    await_results();
+
+    // P5: twin into a full set while the original key is updated
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int w = 0; w < 4; w++)
+        way[w] = brick_in(2, 0, 30 + offset, 750, 750, 50 + w);
+      twin = {way[0][29:11], way[0][10:0] + 11'd8};
+      for (int w = 0; w < 4; w++)
+        queue_pixels(aimed_random(view, way[w], 2), no_return());
+      queue_idle(4);
+      queue_pixels(aimed_random(view, twin, 3), offset == 0 ? aimed_random(view, way[0], 3) : no_return());
+      queue_idle(offset == 0 ? 0 : offset - 1);
+      if (offset != 0)
+        queue_pixels(aimed_random(view, way[0], 3), no_return());
+      await_results();
+    end
+
+    // P6: one voxel two cycles apart, with another brick on that bank between
+    brick = brick_in(3, 0, 70, 750, 750, 50);
+    twin = brick_in(3, 1, 71, 750, 750, 51);
+    queue_pixels(aimed_random(view, brick, 5), no_return());
+    queue_idle(1);
+    queue_pixels(aimed_random(view, brick, 5), no_return());
+    queue_pixels(aimed_random(view, brick, 5), no_return());
+    queue_pixels(aimed_random(view, twin, 5), no_return());
+    queue_pixels(aimed_random(view, brick, 5), no_return());
+    await_results();
+
+    // P7: two, then three updates to one voxel in consecutive cycles
+    brick = brick_in(4, 0, 80, 750, 750, 50);
+    repeat (2)
+      queue_pixels(aimed_random(view, brick, 2), no_return());
+    queue_idle(3);
+    repeat (3)
+      queue_pixels(aimed_random(view, brick, 2), no_return());
+    await_results();
+  endtask
+
+  task automatic run_table();
+    camera view = directed_view(1600.0, 1488.0, 36.0);
+    bit [29:0] first;
+    bit [29:0] second;
+    bit [29:0] crowd[$];
+    int evidence[CLASSES];
+
+    configure(carve_value(0, 0, 8), CLAMP_DEFAULT);
+    queue_header(view, 3);
+
+    $display("table: twin keys");
+    first = brick_in(2, 0, 5, 750, 750, 50);
+    second = {first[29:11], first[10:0] + 11'd8};
+    if (lane_of(second) != 1 || set_of(second) != 5 || slice_of(second) != 2 || tag_of(second)[18:0] != tag_of(first)[18:0])
+      fail("bench twin keys are not twins");
+    for (int beat = 0; beat < 8; beat++)
+      queue_pixels(aimed_random(view, first, beat % 3), aimed_random(view, second, beat % 3));
+    await_results();
+
+    $display("table: simultaneous misses in both lanes");
+    for (int pair = 0; pair < 4; pair++) begin
+      first = brick_in(4 + pair % 2, 0, pair < 2 ? 5 + pair : 9, 750, 750, 50);
+      second = brick_in(4 + pair % 2, 1, pair < 2 ? 9 + pair : 9, 750, 750, 51);
+      for (int beat = 0; beat < 3; beat++)
+        queue_pixels(aimed_random(view, first, beat == 2 ? 3 : 1), aimed_random(view, second, beat == 2 ? 2 : 7));
+    end
+    await_results();
+
+    $display("table: both lanes of one slice finish together");
+    first = brick_in(6, 0, 20, 750, 750, 50);
+    second = brick_in(6, 1, 40, 750, 750, 50);
+    for (int beat = 0; beat < 10; beat++)
+      queue_pixels(aimed_random(view, first, 1), aimed_random(view, second, 6));
+    await_results();
+
+    $display("table: full set of recently hit bricks");
+    crowd.delete();
+    for (int way = 0; way < 5; way++)
+      crowd.push_back(brick_in(3, way % 2, 77, 750, 750, 50 + way));
+    for (int round = 0; round < 3; round++)
+      for (int way = 0; way < 4; way += 2)
+        queue_pixels(aimed_random(view, crowd[way], round), aimed_random(view, crowd[way + 1], round));
+    queue_pixels(aimed_random(view, crowd[4], 0), aimed_random(view, crowd[0], 5));
+    for (int round = 0; round < 4; round++)
+      queue_pixels(aimed_random(view, crowd[(round + 4) % 5], 2), aimed_random(view, crowd[(round + 2) % 5], 7));
+    await_results();
+
+    $display("table: set-conflict victim with an update in flight");
+    crowd.delete();
+    for (int way = 0; way < 5; way++)
+      crowd.push_back(brick_in(1, 0, 33, 750, 750, 50 + way));
+    queue_pixels(aimed_random(view, crowd[0], 0), aimed_random(view, crowd[1], 0));
+    queue_pixels(aimed_random(view, crowd[2], 0), aimed_random(view, crowd[3], 0));
+    queue_pixels(aimed_random(view, crowd[4], 0), aimed_random(view, crowd[3], 1));
+    queue_pixels(aimed_random(view, crowd[3], 2), aimed_random(view, crowd[0], 3));
+    await_results();
+
+    $display("table: protocol model counterexamples");
+    protocol_cases(view);
+
+    $display("table: brick with one written voxel");
+    first = brick_in(0, 1, 100, 750, 750, 52);
+    random_evidence(evidence);
+    queue_pixels(aimed_pixel(view, first, 6, evidence), pixel_bits(evidence, 0, 0, 0));
+    await_results();
+    flush();
+
+    $display("table: pointer reuse in one slice");
+    crowd.delete();
+    for (int index = 0; index < 320; index++)
+      crowd.push_back(brick_in(7, index % 2, (index / 2) % 128, 750, 750, 50 + index / 256));
+    for (int index = 0; index < 320; index += 2)
+      queue_pixels(aimed_random(view, crowd[index], index % 8), aimed_random(view, crowd[index + 1], (index + 3) % 8));
+    for (int index = 0; index < 64; index += 2)
+      queue_pixels(aimed_random(view, crowd[index], 1), aimed_random(view, crowd[index + 1], 2));
+    await_results();
+    flush();
+
+    $display("table: updates right after a core reset");
+    pulse_core_reset(CORE_RESET_CYCLES + 4);
+    await_ready();
+    queue_header(view, 4);
+    for (int index = 0; index < 16; index++)
+      queue_pixels(aimed_random(view, crowd[index], index % 8), aimed_random(view, crowd[index + 100], 7 - index % 8));
+    finish_traffic();
+  endtask
+
+  // =========================================================================
+  // Run: geometry
+  // =========================================================================
+
+  task automatic queue_random_pixels(camera view, int beats, int depth_low, int depth_high, int width, int height);
+    for (int beat = 0; beat < beats; beat++) begin
+      bit [159:0] pixel[2];
+      for (int p = 0; p < 2; p++) begin
+        int evidence[CLASSES];
+        random_evidence(evidence);
+        pixel[p] = pixel_bits(evidence, dice.between(depth_low, depth_high), dice.below(width), dice.below(height));
+      end
+      queue_pixels(pixel[0], pixel[1], beat == beats - 1);
+    end
+  endtask
+
+  task automatic run_geometry();
+    camera view = new();
+    int evidence[CLASSES];
+    int frame = 10;
+
+    $display("geometry: diagonal rays and short depths");
+    configure(carve_value(7, 2, 9), CLAMP_DEFAULT);
+    view.fx = 200.0;
+    view.fy = 180.0;
+    view.cx = 320.0;
+    view.cy = 240.0;
+    for (int turn = 0; turn < 4; turn++) begin
+      view.place(2000.0 + 7.3 * turn, 2100.0 - 3.1 * turn, 200.0 + turn);
+      view.look(0.785398 + 1.5708 * turn, 0.6155 - 0.3 * turn);
+      queue_header(view, frame++);
+      queue_random_pixels(view, 60, 1, 4 * 256, 640, 480);
+      queue_random_pixels(view, 40, 256, 20 * 256, 640, 480);
+    end
+    await_results();
+
+    $display("geometry: window edges");
+    view.place(3.5, 2.25, 1.75);
+    view.look(3.9, 0.5);
+    queue_header(view, frame++);
+    queue_random_pixels(view, 50, 256, 12 * 256, 640, 480);
+    view.place(4093.0, 4094.5, 509.0);
+    view.look(0.7, -0.4);
+    queue_header(view, frame++);
+    queue_random_pixels(view, 50, 256, 12 * 256, 640, 480);
+    view.place(2048.0, 4090.0, 505.0);
+    view.look(1.2, -0.9);
+    queue_header(view, frame++);
+    queue_random_pixels(view, 50, 256, 40 * 256, 640, 480);
+    await_results();
+
+    $display("geometry: zero and maximum depth");
+    view.place(1800.0, 1900.0, 100.0);
+    view.look(0.3, 0.2);
+    queue_header(view, frame++);
+    for (int beat = 0; beat < 16; beat++) begin
+      random_evidence(evidence);
+      queue_pixels(pixel_bits(evidence, 0, beat * 40, 200), pixel_bits(evidence, 65535, beat * 40, 220));
+    end
+    await_results();
+
+    $display("geometry: saturation and clamping");
+    begin
+      camera aim_view = directed_view(1600.0, 1488.0, 36.0);
+      bit [29:0] brick = brick_in(5, 1, 64, 750, 750, 50);
+      int high[CLASSES];
+      int low[CLASSES];
+      for (int c = 0; c < CLASSES; c++) begin
+        high[c] = c == 4 ? 127 : -128;
+        low[c] = c == 9 ? 100 : -128;
+      end
+      configure(carve_value(3, 4, -100), clamp_value(-20, 30));
+      queue_header(aim_view, frame++);
+      for (int beat = 0; beat < 6; beat++)
+        queue_pixels(aimed_pixel(aim_view, brick, 3, beat < 3 ? high : low), aimed_pixel(aim_view, brick, 3, beat < 3 ? high : low));
+      await_results();
+      configure(carve_value(7, 9, 127), CLAMP_DEFAULT);
+      queue_header(aim_view, frame++);
+      for (int beat = 0; beat < 6; beat++)
+        queue_pixels(aimed_pixel(aim_view, brick, 3, beat < 3 ? high : low), aimed_pixel(aim_view, brick, 7, beat < 3 ? low : high));
+      await_results();
+      configure(carve_value(2, 14, -128), clamp_value(50, -50));
+      queue_header(aim_view, frame++);
+      for (int beat = 0; beat < 3; beat++)
+        queue_pixels(aimed_pixel(aim_view, brick, 3, high), aimed_pixel(aim_view, brick, 0, low));
+      await_results();
+    end
+
+    $display("geometry: configuration change under traffic");
+    configure(carve_value(7, 0, 8), CLAMP_DEFAULT);
+    view.place(1400.0, 1500.0, 120.0);
+    for (int change = 0; change < 4; change++) begin
+      snapshot next;
+      bit [31:0] carve = carve_value(dice.between(0, 7), dice.between(0, 14), dice.between(-40, 40));
+      bit [31:0] clamp = clamp_value(dice.between(-128, -10), dice.between(10, 127));
+      view.look(0.4 * change, 0.3);
+      queue_header(view, frame++);
+      queue_random_pixels(view, 300, 256, 60 * 256, 640, 480);
+      repeat (60)
+        @(posedge clk);
+      headers_held = 1;
+      view.look(0.4 * change + 0.2, 0.35);
+      queue_header(view, frame++);
+      queue_random_pixels(view, 100, 256, 60 * 256, 640, 480);
+      next = new(carve, clamp);
+      register_write(CARVE, carve);
+      register_write(CLAMP, clamp);
+      register_write(CTRL, 32'h1);
+      await_transfer();
+      model.deliver(next);
+      headers_held = 0;
+    end
+    await_results();
+
+    $display("geometry: header fields");
+    for (int variant = 0; variant < 8; variant++) begin
+      camera odd = new();
+      bit [319:0] header;
+      odd.fx = variant < 4 ? 40.0 + 30.0 * variant : 3000.0;
+      odd.fy = variant < 4 ? 4000.0 : 60.0 + 20.0 * variant;
+      odd.cx = dice.between(0, 4095);
+      odd.cy = dice.between(0, 4095);
+      odd.place(1000.0 + 300.0 * variant, 3000.0 - 200.0 * variant, 50.0 + 40.0 * variant);
+      odd.look(0.8 * variant, 0.1 * variant - 0.3);
+      if (variant == 7)
+        odd.rotation[4] = 1.99;
+      header = odd.build(dice.between(0, 65535), 24'(dice.next()));
+      queue_beat(header, 1'b1, variant[0]);
+      queue_random_pixels(odd, 30, 0, 65535, 4096, 4096);
+    end
+    finish_traffic();
+  endtask
+
+  // =========================================================================
+  // Run: split
+  // =========================================================================
+
+  // Beat whose updates put at least eight into one lane
+  function automatic bit crowded_beat(camera view, output bit [319:0] data, inout int attempts);
+    while (attempts < 200000) begin
+      bit [159:0] pixel[2];
+      bit [32:0]  keys[$];
+      int         load[16];
+      attempts++;
+      for (int p = 0; p < 2; p++) begin
+        int evidence[CLASSES];
+        pixel_path path;
+        random_evidence(evidence);
+        pixel[p] = pixel_bits(evidence, dice.between(8 * 256, 20 * 256), dice.below(640), dice.below(480));
+        path = view.geometry.lift(pixel[p][147:136], pixel[p][159:148], pixel[p][135:120], 7);
+        if (path.hit_inside)
+          keys.push_back(path.hit_key);
+        foreach (path.samples[k])
+          keys.push_back(path.samples[k]);
+      end
+      keys = keys.unique();
+      foreach (load[i])
+        load[i] = 0;
+      foreach (keys[k])
+        load[2 * slice_of(brick_of(keys[k])) + lane_of(brick_of(keys[k]))]++;
+      foreach (load[i])
+        if (load[i] >= 8) begin
+          data = {pixel[1], pixel[0]};
+          return 1;
+        end
+    end
+    return 0;
+  endfunction
+
+  task automatic run_split();
+    camera view = new();
+    bit [319:0] data;
+    int stalls_before;
+    int crowded = 0;
+    int attempts = 0;
+
+    configure(carve_value(7, 0, 8), CLAMP_DEFAULT);
+    view.fx = 220.0;
+    view.fy = 220.0;
+    view.cx = 320.0;
+    view.cy = 240.0;
+    view.place(1500.0, 1500.0, 60.0);
+    view.look(0.785398, 0.6155);
+    queue_header(view, 20);
+    void'(view.build(20));
+    await_results();
+
+    $display("split: eight updates for one lane");
+    stalls_before = stalls_sure;
+    for (int beat = 0; beat < 12; beat++) begin
+      if (crowded_beat(view, data, attempts)) begin
+        crowded++;
+        queue_beat(data, 1'b0, 1'b0);
+      end
+    end
+    $display("split: %0d beats with eight updates in one lane, %0d drawn", crowded, attempts);
+    if (crowded == 0)
+      fail("bench found no beat with eight updates in one lane");
+    await_results();
+    if (stalls_sure - stalls_before < crowded)
+      fail($sformatf("%0d beats needed a split but the front end stalled only %0d cycles",
+                     crowded, stalls_sure - stalls_before));
+
+    $display("split: backlog in one lane");
+    begin
+      camera straight = directed_view(1600.0, 1488.0, 36.0);
+      bit [29:0] brick = brick_in(2, 1, 50, 750, 750, 50);
+      queue_header(straight, 21);
+      for (int beat = 0; beat < 48; beat++)
+        queue_pixels(aimed_random(straight, brick, 4 + beat % 2), aimed_random(straight, brick, 6 + beat % 2));
+      stalls_before = stalls_sure;
+      await_results();
+      if (stalls_sure == stalls_before)
+        fail("48 beats of hits and samples into one lane never stalled the front end");
+    end
+    finish_traffic();
+  endtask
+
+  // =========================================================================
+  // Run: flush
+  // =========================================================================
+
+  task automatic run_flush();
+    scene  world = new(23);
+    camera view = new();
+    int    barrier;
+
+    view.fx = 160.0;
+    view.fy = 160.0;
+    view.cx = 32.0;
+    view.cy = 16.0;
+    configure(carve_value(7, 0, 8), CLAMP_DEFAULT);
+
+    $display("flush: mid-stream");
+    for (int frame = 0; frame < 4; frame++) begin
+      view.place(1000.0 + 30.0 * frame, 1030.0, 60.0);
+      view.look(0.2 * frame - 0.3, 0.25);
+      queue_frame(view, world, frame, 64, 32);
+    end
+    repeat (1500)
+      @(posedge clk);
+    barrier = model.beats;
+    register_write(CTRL, 32'h2);
+    await_transfer();
+    await_flush(barrier);
+    await_results();
+
+    $display("flush: header while the previous frame is in flight");
+    for (int frame = 4; frame < 12; frame++) begin
+      view.place(1100.0 + 25.0 * frame, 1010.0 + 9.0 * frame, 55.0);
+      view.look(0.5 - 0.11 * frame, 0.3);
+      queue_frame(view, world, frame, 16, 8);
+    end
+    await_results();
+    finish_traffic();
+  endtask
+
+  // =========================================================================
+  // Run: backpressure
+  // =========================================================================
+
+  task automatic run_backpressure();
+    scene  world = new(31);
+    camera view = new();
+
+    view.fx = 160.0;
+    view.fy = 160.0;
+    view.cx = 32.0;
+    view.cy = 16.0;
+    configure(carve_value(7, 0, 8), CLAMP_DEFAULT);
+
+    $display("backpressure: results held");
+    for (int frame = 0; frame < 3; frame++) begin
+      view.place(1000.0 + 30.0 * frame, 1020.0, 60.0);
+      view.look(0.3 - 0.2 * frame, 0.25);
+      queue_frame(view, world, frame, 64, 32);
+    end
+    repeat (100)
+      @(posedge clk);
+    result_stop = 1;
+    repeat (600)
+      @(posedge clk);
+    result_stop = 0;
+    result_ready_percent = 30;
+    repeat (1500)
+      @(posedge clk);
+    result_ready_percent = 100;
+    await_results();
+
+    $display("backpressure: evictions held");
+    evict_stop = 1;
+    fork
+      flush(1);
+      begin
+        repeat (800)
+          @(posedge clk);
+        evict_stop = 0;
+        evict_ready_percent = 20;
+        repeat (3000)
+          @(posedge clk);
+        evict_ready_percent = 100;
+      end
+    join
+
+    $display("backpressure: random ready on both streams");
+    result_ready_percent = 50;
+    evict_ready_percent = 40;
+    for (int frame = 3; frame < 6; frame++) begin
+      view.place(1100.0 + 30.0 * frame, 1060.0, 70.0);
+      view.look(0.6 - 0.3 * frame, 0.3);
+      queue_frame(view, world, frame, 64, 32);
+    end
+    repeat (3000)
+      @(posedge clk);
+    fork
+      flush(0);
+      begin
+        repeat (300)
+          @(posedge clk);
+        evict_stop = 1;
+        repeat (500)
+          @(posedge clk);
+        evict_stop = 0;
+      end
+    join
+    await_results(60000);
+    finish_traffic();
+  endtask
+
+  // =========================================================================
+  // Run: core_reset
+  // =========================================================================
+
+  task automatic run_core_reset();
+    scene  world = new(41);
+    camera view = new();
+    camera aim_view = directed_view(1600.0, 1488.0, 36.0);
+    bit [29:0] brick = brick_in(2, 0, 12, 750, 750, 50);
+    int    waited;
+    bit [31:0] carve = carve_value(5, 3, 12);
+    bit [31:0] clamp = clamp_value(-90, 100);
+
+    view.fx = 160.0;
+    view.fy = 160.0;
+    view.cx = 32.0;
+    view.cy = 16.0;
+    configure(carve, clamp);
+    queue_header(aim_view, 1);
+    queue_pixels(aimed_random(aim_view, brick, 2), aimed_random(aim_view, brick, 5));
+
+    $display("core_reset: in the middle of an eviction");
+    for (int frame = 0; frame < 3; frame++) begin
+      view.place(1000.0 + 30.0 * frame, 1040.0, 60.0);
+      view.look(0.1 * frame, 0.25);
+      queue_frame(view, world, frame + 2, 64, 32);
+    end
+    repeat (1200)
+      @(posedge clk);
+    register_write(CTRL, 32'h2);
+    waited = 0;
+    while (!(evict_count == 3 && evict_valid === 1'b1 && evict_ready === 1'b1) && waited < 40000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 40000)
+      fail("no eviction stream to cut");
+    #(clk_period * 0.3);
+    source_queue.delete();
+    offering = 0;
+    pix_tvalid = 1'b0;
+    rst_n = 1'b0;
+    core_reset_begin(1);
+    repeat (CORE_RESET_CYCLES + 2)
+      @(posedge clk);
+
+    // pixel beats before any header, offered in the first cycle after release
+    for (int beat = 0; beat < 6; beat++)
+      queue_pixels(aimed_random(aim_view, brick, beat % 8), pixel_bits('{default: 5}, beat == 3 ? 0 : 700, 10, 10));
+    #(clk_period * 0.4);
+    offering = 1;
+    next_beat = source_queue[0];
+    pix_tdata = next_beat.data;
+    pix_tuser = next_beat.user;
+    pix_tlast = next_beat.last;
+    pix_tvalid = 1'b1;
+    rst_n = 1'b1;
+    core_reset_end();
+    @(posedge clk);
+    if (pix_tready !== 1'b0)
+      fail("pix_tready high in the first cycle after a core reset");
+    if (res_tvalid !== 1'b0 || evict_valid !== 1'b0)
+      fail("output stream valid in the first cycle after a core reset");
+    await_results();
+
+    $display("core_reset: map empty and registers intact");
+    expect_register(CARVE, carve, 32'h0000_FFF7, "CARVE after a core reset");
+    expect_register(CLAMP, clamp, 32'h0000_FFFF, "CLAMP after a core reset");
+    queue_header(aim_view, 5);
+    for (int beat = 0; beat < 6; beat++)
+      queue_pixels(aimed_random(aim_view, brick, beat % 8), aimed_random(aim_view, brick, 7));
+    await_results();
+
+    $display("core_reset: in the middle of the result stream");
+    for (int frame = 0; frame < 2; frame++) begin
+      view.place(1200.0 + 30.0 * frame, 1000.0, 70.0);
+      view.look(-0.2 * frame, 0.3);
+      queue_frame(view, world, frame + 6, 64, 32);
+    end
+    result_ready_percent = 60;
+    repeat (700)
+      @(posedge clk);
+    #(clk_period * 0.61);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    result_ready_percent = 100;
+    await_ready();
+    queue_header(view, 9);
+    queue_random_pixels(view, 100, 256, 40 * 256, 64, 32);
+    finish_traffic();
+  endtask
+
+  // =========================================================================
+  // Run: fabric_reset
+  // =========================================================================
+
+  task automatic run_fabric_reset();
+    scene  world = new(53);
+    camera view = new();
+    bit [31:0] carve = carve_value(4, 6, 15);
+    bit [31:0] clamp = clamp_value(-70, 80);
+    bit [31:0] value;
+
+    view.fx = 160.0;
+    view.fy = 160.0;
+    view.cx = 32.0;
+    view.cy = 16.0;
+    configure(carve, clamp);
+
+    $display("fabric_reset: in the middle of traffic");
+    for (int frame = 0; frame < 4; frame++) begin
+      view.place(1000.0 + 30.0 * frame, 1040.0, 60.0);
+      view.look(0.15 * frame, 0.25);
+      queue_frame(view, world, frame, 64, 32);
+    end
+    repeat (900)
+      @(posedge clk);
+    #(hclk_period * 0.37);
+    hresetn = 1'b0;
+    carve_register = CARVE_DEFAULT;
+    clamp_register = CLAMP_DEFAULT;
+    repeat (FABRIC_RESET_CYCLES + 3)
+      @(posedge hclk);
+    repeat (2)
+      @(posedge hclk);
+    if (ahb_hreadyout !== 1'b0)
+      fail("ahb_hreadyout high while the register file is in reset");
+
+    // read in the first cycle after the release
+    #(hclk_period * 0.3);
+    hresetn = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = CARVE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    begin
+      int waited = 0;
+      do begin
+        @(posedge hclk);
+        waited++;
+      end while (ahb_hreadyout !== 1'b1 && waited < 1000);
+      #(hclk_period / 4.0);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      do begin
+        @(posedge hclk);
+        waited++;
+      end while (ahb_hreadyout !== 1'b1 && waited < 1000);
+      if (waited >= 1000)
+        fail("the first bus access after a fabric reset never completed");
+      else if (ahb_hrdata !== CARVE_DEFAULT)
+        fail($sformatf("first read of CARVE after a fabric reset expected 0x%08h seen 0x%08h", CARVE_DEFAULT, ahb_hrdata));
+    end
+
+    $display("fabric_reset: registers at their defaults, the core on its last snapshot");
+    expect_register(CLAMP, CLAMP_DEFAULT, 32'hFFFF_FFFF, "CLAMP after a fabric reset");
+    expect_register(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a fabric reset");
+    for (int frame = 4; frame < 6; frame++) begin
+      view.place(1100.0 + 30.0 * frame, 1020.0, 65.0);
+      view.look(-0.1 * frame, 0.3);
+      queue_frame(view, world, frame, 64, 32);
+    end
+    await_results();
+    check_counters();
+
+    $display("fabric_reset: a snapshot of the default registers");
+    register_write(CTRL, 32'h1);
+    await_transfer();
+    begin
+      snapshot defaults = new();
+      model.deliver(defaults);
+    end
+    view.place(1300.0, 1050.0, 70.0);
+    queue_header(view, 7);
+    queue_random_pixels(view, 200, 256, 50 * 256, 64, 32);
+    finish_traffic();
+  endtask
+
+  // =========================================================================
+  // Run: reset_length
+  // =========================================================================
+
+  // Probe beats at fresh bricks whose hit results show the applied snapshot
+  // field by field: clamp high, clamp low, then the free class and step carved
+  // by samples 1, 3 and 6, which also bound N.
+  function automatic void probe_beats(camera view, int column, int row, output bit [319:0] beats[4]);
+    int bright[CLASSES];
+    int dim[CLASSES];
+    int flat[CLASSES];
+    int steps[3] = '{1, 3, 6};
+    for (int c = 0; c < CLASSES; c++) begin
+      bright[c] = c == 3 ? 127 : -128;
+      dim[c] = -128;
+      flat[c] = -20;
+    end
+    beats[0] = {aimed_pixel(view, {8'd50, 11'(row + 4), 11'(column)}, 0, dim),
+                aimed_pixel(view, {8'd50, 11'(row), 11'(column)}, 0, bright)};
+    for (int probe = 0; probe < 3; probe++) begin
+      bit [159:0] base = aimed_pixel(view, {8'd52, 11'(row + 8 + 4 * probe), 11'(column)}, 1, flat);
+      longint w[3];
+      int u;
+      int v;
+      int depth;
+      view.geometry.sample_voxel(base[147:136], base[159:148], base[135:120], steps[probe], w);
+      if (!view.aim(int'(w[0]), int'(w[1]), int'(w[2]), u, v, depth))
+        fail("bench cannot aim a probe at a carve sample");
+      beats[probe + 1] = {pixel_bits(flat, depth, u, v), base};
+    end
+  endfunction
+
+  function automatic bit probe_matches(bit [31:0] carve, bit [31:0] clamp, bit [319:0] header,
+                                       bit [95:0] seen, bit [319:0] data);
+    fusion_model trial = new();
+    snapshot     value = new(carve, clamp);
+    beat_record  outcome;
+    trial.deliver(value);
+    void'(trial.accept(header, 1'b1, 1'b0));
+    outcome = trial.accept(data, 1'b0, 1'b0);
+    for (int p = 0; p < 2; p++) begin
+      bit [47:0] pixel = seen[48 * p +: 48];
+      if (pixel[45] != outcome.valid[p])
+        return 0;
+      if (outcome.valid[p] && (pixel[36:33] != outcome.hit[p].predicted_label ||
+                               int'($signed(pixel[44:37])) != outcome.hit[p].predicted_value || !pixel[46]))
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic judge_probes(camera view, int column, int row, bit [31:0] carve[3], bit [31:0] clamp[3],
+                              bit allowed[3], string what);
+    bit [319:0] beats[4];
+    bit         agree[3];
+    string      summary = "";
+    probe_records.delete();
+    queue_header(view, column);
+    probe_beats(view, column, row, beats);
+    foreach (beats[i])
+      queue_beat(beats[i], 1'b0, i == 3, 1'b1);
+    await_results();
+    if (probe_records.size() != 4) begin
+      fail($sformatf("%s: %0d of 4 probe results arrived", what, probe_records.size()));
+      return;
+    end
+    foreach (agree[k])
+      agree[k] = 1;
+    for (int i = 0; i < 4; i++) begin
+      summary = {summary, $sformatf("; probe %0d agrees with", i)};
+      for (int k = 0; k < 3; k++)
+        if (probe_matches(carve[k], clamp[k], view.header, probe_records[i].seen, beats[i]))
+          summary = {summary, k == 0 ? " old" : k == 1 ? " new" : " default"};
+        else
+          agree[k] = 0;
+    end
+    if (!((agree[0] && allowed[0]) || (agree[1] && allowed[1]) || (agree[2] && allowed[2])))
+      fail($sformatf("%s: the core applied no complete snapshot that the reset allows%s", what, summary));
+  endtask
+
+  task automatic snapshot_trial(camera view, int kind, real offset_ns, int trial,
+                                bit [31:0] carve[3], bit [31:0] clamp[3]);
+    bit    allowed[3];
+    string names[3] = '{"core reset", "fabric reset", "both resets"};
+    int    column = 752 + 8 * (trial % 14);
+    int    row = 700 + 24 * (trial / 14);
+
+    configure(carve[0], clamp[0]);
+    queue_header(view, 1000 + trial);
+    await_results();
+    register_write(CARVE, carve[1]);
+    register_write(CLAMP, clamp[1]);
+    register_write(CTRL, 32'h1);
+    #(offset_ns);
+    case (kind)
+      0: pulse_core_reset(CORE_RESET_CYCLES);
+      1: pulse_fabric_reset(FABRIC_RESET_CYCLES);
+      default:
+        fork
+          pulse_core_reset(CORE_RESET_CYCLES);
+          pulse_fabric_reset(FABRIC_RESET_CYCLES);
+        join
+    endcase
+    if (kind != 1)
+      await_ready();
+    await_transfer();
+    allowed[0] = kind == 1;
+    allowed[1] = 1;
+    allowed[2] = kind == 2;
+    judge_probes(view, column, row, carve, clamp, allowed,
+                 $sformatf("%s %0.2f ns after COMMIT", names[kind], offset_ns));
+  endtask
+
+  task automatic run_reset_length();
+    camera     view = directed_view(1600.0, 1488.0, 36.0);
+    scene      world = new(61);
+    camera     moving = new();
+    bit [31:0] carve[3];
+    bit [31:0] clamp[3];
+    real       transfer_ns;
+    int        trial = 0;
+    int        step_limit = 1000;
+
+    carve[0] = carve_value(2, 5, 20);
+    clamp[0] = clamp_value(-60, 90);
+    carve[1] = carve_value(5, 9, 12);
+    clamp[1] = clamp_value(-40, 40);
+    carve[2] = CARVE_DEFAULT;
+    clamp[2] = CLAMP_DEFAULT;
+    void'($value$plusargs("trial_steps=%d", step_limit));
+
+    $display("reset_length: each reset alone and both together in mid-traffic");
+    moving.fx = 160.0;
+    moving.fy = 160.0;
+    moving.cx = 16.0;
+    moving.cy = 8.0;
+    for (int round = 0; round < 3; round++) begin
+      moving.place(1000.0 + 40.0 * round, 1030.0, 60.0);
+      moving.look(0.2 * round, 0.25);
+      queue_frame(moving, world, round, 32, 16);
+      repeat (dice.between(40, 200))
+        @(posedge clk);
+      #(dice.fraction() * clk_period);
+      if (round == 0)
+        pulse_core_reset(CORE_RESET_CYCLES);
+      else if (round == 1)
+        pulse_fabric_reset(FABRIC_RESET_CYCLES);
+      else
+        fork
+          pulse_core_reset(CORE_RESET_CYCLES);
+          pulse_fabric_reset(FABRIC_RESET_CYCLES);
+        join
+      await_ready();
+      await_results();
+      queue_frame(moving, world, round + 10, 32, 16);
+      await_results();
+    end
+    finish_traffic();
+
+    $display("reset_length: resets in each cycle of a snapshot transfer");
+    configure(carve[0], clamp[0]);
+    begin
+      realtime start;
+      register_write(CARVE, carve[1]);
+      register_write(CTRL, 32'h1);
+      start = $realtime;
+      await_transfer();
+      transfer_ns = $realtime - start;
+      deliver(carve_register, clamp_register);
+    end
+    $display("reset_length: a transfer and its status read take %0.1f ns", transfer_ns);
+    for (int kind = 0; kind < 3; kind++) begin
+      real step = kind == 0 ? clk_period : hclk_period;
+      int  steps = $rtoi(transfer_ns / step) + 2;
+      if (steps > step_limit)
+        steps = step_limit;
+      for (int index = 0; index < steps; index++) begin
+        snapshot_trial(view, kind, index * step + 0.13 * (index % 5), trial, carve, clamp);
+        trial++;
+      end
+    end
+    $display("reset_length: %0d snapshot transfers cut by a reset", trial);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    await_ready();
+    queue_header(moving, 99);
+    queue_random_pixels(moving, 100, 256, 40 * 256, 32, 16);
+    finish_traffic();
+  endtask
+
+  // =========================================================================
+  // Run: registers
+  // =========================================================================
+
+  task automatic run_registers();
+    access_t   list[$];
+    bit [31:0] reads[$];
+    bit [31:0] value;
+    camera     view = directed_view(1600.0, 1488.0, 36.0);
+    bit [29:0] brick = brick_in(3, 0, 90, 750, 750, 50);
+    bit [11:0] unmapped[8] = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h034, 12'h100, 12'h7FC, 12'hFFC};
+
+    $display("registers: reset values");
+    expect_register(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset value");
+    expect_register(CARVE, CARVE_DEFAULT, 32'hFFFF_FFFF, "CARVE reset value");
+    expect_register(CLAMP, CLAMP_DEFAULT, 32'hFFFF_FFFF, "CLAMP reset value");
+    check_counters();
+
+    $display("registers: byte lanes");
+    register_write(CARVE, 32'h0);
+    expect_register(CARVE, 32'h0, 32'h0000_FFF7, "CARVE after a word write");
+    bus_access(1'b1, CARVE + 12'd1, 3'd0, 32'h0000_AB00, value);
+    expect_register(CARVE, 32'h0000_AB00, 32'h0000_FFF7, "CARVE after a write of byte 1");
+    bus_access(1'b1, CARVE, 3'd0, 32'h0000_0075, value);
+    expect_register(CARVE, 32'h0000_AB75, 32'h0000_FFF7, "CARVE after a write of byte 0");
+    bus_access(1'b1, CARVE + 12'd2, 3'd1, 32'hFFFF_0000, value);
+    expect_register(CARVE, 32'h0000_AB75, 32'h0000_FFF7, "CARVE after a write of its upper half");
+    bus_access(1'b1, CLAMP, 3'd1, 32'h0000_3CC4, value);
+    expect_register(CLAMP, 32'h0000_3CC4, 32'h0000_FFFF, "CLAMP after a write of its lower half");
+    bus_access(1'b1, CLAMP + 12'd1, 3'd0, 32'h0000_5A00, value);
+    expect_register(CLAMP, 32'h0000_5AC4, 32'h0000_FFFF, "CLAMP after a write of byte 1");
+    bus_access(1'b1, CLAMP + 12'd3, 3'd0, 32'h7700_0000, value);
+    expect_register(CLAMP, 32'h0000_5AC4, 32'h0000_FFFF, "CLAMP after a write of byte 3");
+    carve_register = 32'h0000_AB75;
+    clamp_register = 32'h0000_5AC4;
+
+    $display("registers: write then read in consecutive cycles");
+    list.delete();
+    list.push_back('{1'b1, CLAMP, 3'd2, 32'h0000_6E9B});
+    list.push_back('{1'b0, CLAMP, 3'd2, 32'h0});
+    list.push_back('{1'b1, CARVE, 3'd2, 32'h0000_1263});
+    list.push_back('{1'b0, CARVE, 3'd2, 32'h0});
+    bus_pipeline(list, reads);
+    if ((reads[0] & 32'hFFFF) != 32'h6E9B || (reads[1] & 32'hFFF7) != 32'h1263)
+      fail($sformatf("reads right after writes returned 0x%08h and 0x%08h", reads[0], reads[1]));
+    carve_register = 32'h0000_1263;
+    clamp_register = 32'h0000_6E9B;
+
+    $display("registers: unmapped addresses and read-only registers");
+    foreach (unmapped[i]) begin
+      register_write(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped address");
+    end
+    register_write(STATUS, 32'hFFFF_FFFF);
+    register_write(BEATS, 32'h1234_5678);
+    register_write(EVICTIONS, 32'hFFFF_FFFF);
+    expect_register(CARVE, carve_register, 32'h0000_FFF7, "CARVE after writes elsewhere");
+    expect_register(CLAMP, clamp_register, 32'h0000_FFFF, "CLAMP after writes elsewhere");
+    expect_register(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write");
+    check_counters();
+
+    $display("registers: write during a snapshot transfer");
+    register_write(CARVE, carve_value(3, 2, 30));
+    register_write(CLAMP, clamp_value(-50, 60));
+    list.delete();
+    list.push_back('{1'b1, CTRL, 3'd2, 32'h1});
+    list.push_back('{1'b1, CLAMP, 3'd2, clamp_value(-10, 10)});
+    list.push_back('{1'b0, STATUS, 3'd2, 32'h0});
+    bus_pipeline(list, reads);
+    if (reads[0][0] !== 1'b1)
+      fail($sformatf("STATUS read 0x%08h during a snapshot transfer", reads[0]));
+    clamp_register = clamp_value(-10, 10);
+    await_transfer();
+    deliver(carve_value(3, 2, 30), clamp_value(-50, 60));
+    queue_header(view, 1);
+    for (int beat = 0; beat < 8; beat++)
+      queue_pixels(aimed_random(view, brick, beat % 8), aimed_random(view, brick, 7 - beat % 8));
+    await_results();
+    register_write(CTRL, 32'h1);
+    await_transfer();
+    deliver(carve_register, clamp_register);
+    queue_header(view, 2);
+    for (int beat = 0; beat < 8; beat++)
+      queue_pixels(aimed_random(view, brick, beat % 8), aimed_random(view, brick, 3));
+    await_results();
+
+    $display("registers: COMMIT while busy");
+    list.delete();
+    list.push_back('{1'b1, CARVE, 3'd2, carve_value(6, 1, 5)});
+    list.push_back('{1'b1, CTRL, 3'd2, 32'h1});
+    list.push_back('{1'b1, CARVE, 3'd2, carve_value(1, 8, -7)});
+    list.push_back('{1'b1, CTRL, 3'd2, 32'h1});
+    list.push_back('{1'b0, STATUS, 3'd2, 32'h0});
+    bus_pipeline(list, reads);
+    if (reads[0][1:0] !== 2'b11)
+      fail($sformatf("STATUS read 0x%08h after COMMIT during a transfer, expected BUSY and PENDING", reads[0]));
+    carve_register = carve_value(1, 8, -7);
+    await_transfer();
+    deliver(carve_register, clamp_register);
+    queue_header(view, 3);
+    for (int beat = 0; beat < 8; beat++)
+      queue_pixels(aimed_random(view, brick, beat % 8), aimed_random(view, brick, 6));
+    await_results();
+
+    $display("registers: counters");
+    begin
+      camera wide = new();
+      wide.fx = 150.0;
+      wide.fy = 150.0;
+      wide.cx = 64.0;
+      wide.cy = 64.0;
+      wide.place(20.0, 30.0, 12.0);
+      wide.look(3.3, 0.2);
+      queue_header(wide, 4);
+      queue_random_pixels(wide, 120, 0, 30 * 256, 128, 128);
+      source_gap = 30;
+      result_ready_percent = 40;
+      await_results();
+      source_gap = 0;
+      result_ready_percent = 100;
+    end
+    finish_traffic();
+  endtask
+
+  // =========================================================================
+  // Run: random
+  // =========================================================================
+
+  task automatic run_random();
+    scene  world = new(dice.next());
+    camera view = new();
+    int    segments = 10;
+    int    frame = 0;
+
+    void'($value$plusargs("segments=%d", segments));
+    world.add_box(1200.0, 950.0, 40.0, 1260.0, 1010.0, 100.0, 8);
+    configure(carve_value(dice.between(0, 7), dice.between(0, 14), dice.between(-30, 30)),
+              clamp_value(dice.between(-128, -1), dice.between(1, 127)));
+    for (int segment = 0; segment < segments; segment++) begin
+      int choice = dice.below(6);
+      source_gap = dice.chance(50) ? 0 : dice.between(5, 60);
+      result_ready_percent = dice.chance(60) ? 100 : dice.between(20, 95);
+      evict_ready_percent = dice.chance(60) ? 100 : dice.between(20, 95);
+      view.fx = dice.between(140, 300);
+      view.fy = view.fx;
+      view.cx = dice.between(8, 40);
+      view.cy = dice.between(4, 20);
+      view.place(950.0 + dice.below(600), 950.0 + dice.below(160), 45.0 + dice.below(60));
+      view.look(6.283 * dice.fraction(), 0.1 + 0.5 * dice.fraction());
+      if (choice < 3)
+        queue_frame(view, world, frame++, 2 * dice.between(4, 24), dice.between(4, 24));
+      else if (choice == 3) begin
+        queue_header(view, frame++);
+        queue_random_pixels(view, dice.between(20, 200), 0, 80 * 256, 64, 48);
+      end
+      else if (choice == 4) begin
+        bit [31:0] carve = carve_value(dice.between(0, 7), dice.between(0, 14), dice.between(-30, 30));
+        bit [31:0] clamp = clamp_value(dice.between(-128, -1), dice.between(1, 127));
+        headers_held = 1;
+        queue_frame(view, world, frame++, 32, 8);
+        register_write(CARVE, carve);
+        register_write(CLAMP, clamp);
+        register_write(CTRL, 32'h1);
+        await_transfer();
+        deliver(carve, clamp);
+        headers_held = 0;
+      end
+      else begin
+        queue_frame(view, world, frame++, 32, 16);
+        repeat (dice.between(10, 400))
+          @(posedge clk);
+        flush(0);
+      end
+      if (dice.chance(50))
+        await_results(60000);
+    end
+    await_results(60000);
+    finish_traffic();
+  endtask
+
+  // =========================================================================
+  // Main
+  // =========================================================================
+
+  initial begin : watchdog
+    longint limit_us = 2000;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: the run did not end within %0d us", limit_us));
+    conclude();
+  end
+
+  // Stop at the first failures, so that the first failing check heads the log
+  always @(posedge clk)
+    if (model != null && model.errors >= model.error_limit)
+      conclude();
+
+  function automatic void conclude();
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failing checks", model.errors);
+    $finish;
+  endfunction
+
+  initial begin : main
+    longint seed = 1;
+
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    model = new();
+    dice = new(seed);
+    cycle = 0;
+    judging = 0;
+    offering = 0;
+    source_gap = 0;
+    source_enable = 1;
+    headers_held = 0;
+    result_ready_percent = 100;
+    result_stop = 0;
+    head_valid_cycle = -1;
+    quiet_result_cycles = 0;
+    evict_ready_percent = 100;
+    evict_stop = 0;
+    evict_count = 0;
+    core_reset_edges = 0;
+    core_release_edges = 0;
+    core_in_reset = 1;
+    core_released_once = 1;
+    carve_register = CARVE_DEFAULT;
+    clamp_register = CLAMP_DEFAULT;
+    ready_low_total = 0;
+    result_hold_total = 0;
+    evict_hold_total = 0;
+    latency_largest = 0;
+    latency_beats = 0;
+    latency_enforced = 0;
+    measuring = 0;
+    window_cycles = 0;
+    window_beats = 0;
+    window_pixel_beats = 0;
+    window_stalls = 0;
+    pixel_beats_seen = 0;
+    headers_seen = 0;
+    evictions_seen = 0;
+    stalls_sure = 0;
+    stalls_unsure = 0;
+    foreach (ready_low_at[i])
+      ready_low_at[i] = 0;
+    foreach (evict_words[i])
+      evict_words[i] = '0;
+
+    next_beat = '0;
+    next_result_ready = 1'b0;
+    next_evict_ready = 1'b0;
+    pix_tdata = '0;
+    pix_tvalid = 1'b0;
+    pix_tlast = 1'b0;
+    pix_tuser = 1'b0;
+    res_tready = 1'b0;
+    evict_ready = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    if (test == "reset_length")
+      start_up(CORE_RESET_CYCLES, FABRIC_RESET_CYCLES);
+    else
+      start_up(CORE_RESET_CYCLES + 8, FABRIC_RESET_CYCLES + 4);
+
+    case (test)
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "table":        run_table();
+      "geometry":     run_geometry();
+      "split":        run_split();
+      "flush":        run_flush();
+      "backpressure": run_backpressure();
+      "core_reset":   run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "reset_length": run_reset_length();
+      "registers":    run_registers();
+      "random":       run_random();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+    conclude();
+  end
+
+endmodule
