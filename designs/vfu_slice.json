@@ -7,6 +7,7 @@
     "rtl/mem/vfu_table_ram.sv",
     "rtl/slice/vfu_lane_queue.sv",
     "rtl/slice/vfu_probe.sv",
+    "rtl/slice/vfu_free_pool.sv",
     "rtl/slice/vfu_allocator.sv",
     "rtl/slice/vfu_slice_lookup.sv",
     "rtl/slice/vfu_write_buffer.sv",
@@ -47,6 +48,8 @@
       "rtl/top/vfu_coalesce.sv",
       "rtl/top/vfu_dispatch.sv",
       "rtl/top/vfu_front.sv",
+      "rtl/top/vfu_relay.sv",
+      "rtl/top/vfu_flag_relay.sv",
       "rtl/top/vfu_rob_entry.sv",
       "rtl/top/vfu_result_merge.sv",
       "rtl/top/vfu_evict_merge.sv",

@@ -13,7 +13,8 @@ Barcoo-VFU Design Review
 The plan was reviewed against the requirements before design work began,
 by working concrete cases through its units, budgets, floorplan, clocks and
 resets. Rows R1 to R16 come from the first review and rows R17 to R21 from a
-second review of the same plan. Each row gives the failing case, the fix now
+second review of the same plan. Rows R22 to R25 were found in the unit
+tests and the first placement of the design. Each row gives the failing case, the fix now
 in the specification or the reason for none, and the testbench run or
 implementation run that covers it. A row stays open until that run has
 passed. Work that changes the architecture is reviewed in the same way.
@@ -212,4 +213,38 @@ and the bench runs are those of the top-level testbench.
      - Two flops without reset follow each reset synchronizer, and their
        delay is counted in the minimum reset length (8.2).
      - bench runs core_reset, fabric_reset and reset_length
+     - open
+   * - R22
+     - A lane stalled on a set-conflict eviction keeps taking hit records
+       within its sixteen queue credits, while its side queue of class
+       vectors holds four, so the side queue overflows.
+     - serious
+     - The side queue holds eight entries and dispatch keeps at most eight
+       hits outstanding per lane, counted until each result reaches the
+       east region (4.1).
+     - slice test with the hit limit reached; bench runs table and random
+     - open
+   * - R23
+     - The reorder buffer's ready limit of 30 ignored three allocations in
+       flight, so 33 beats could be held in 32 entries.
+     - serious
+     - The limit counts every allocation stage between dispatch and the
+       buffer, including the relay stages across the die.
+     - result merge unit test (at most 32 beats held)
+     - open
+   * - R24
+     - The front end and the result merge exchanged allocations, ready and
+       hit returns across the whole die in one cycle, which the plan forbids.
+     - serious
+     - Three or four relay stages along the channels on each link. Their
+       placement along the channel is still open, see the run records.
+     - placed timing at SS
+     - open
+   * - R25
+     - An allocating miss passes the allocator's three registered steps, so
+       its result reaches the east region three cycles after a hit's and a
+       beat with an allocating hit uses the whole latency reserve.
+     - minor
+     - Accepted. The latency run measures the bound on such beats (7.4).
+     - bench run latency
      - open

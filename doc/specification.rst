@@ -260,6 +260,8 @@ bank conflict            two lanes or the evictor on one bank in one cycle,
                          word closing a bank
 set conflict             a miss into a full set waits for its eviction
 empty pool               a miss finds no free brick
+allocator busy           a miss waits while the allocator serves an earlier
+                         miss of the slice
 flush                    a slice evicts every resident brick
 ======================== ====================================================
 
@@ -621,7 +623,9 @@ that the power and IR-drop checks use.
 
 The table below gives the state of each port during a reset of one domain
 alone and in the cycles after its release. Edges are counted on the port's
-own clock from the fall of the reset pin. A reset reaches the flops of its
+own clock from the fall of the reset pin, starting with the first edge that
+comes after the fall (a fall at the same instant as an edge counts from the
+next one). A reset reaches the flops of its
 domain through the synchronizer and its two further flops, and the core
 reset reaches the east region through the slices of a row, so the outputs
 change a few edges after the pin. Section 8.2 gives what each reset does

@@ -21,7 +21,9 @@ synth-1   vfu_slice    synthesis  -4,035 (est.)    -7,273,111 (est.)  n/a    n/a
 synth-2   vfu_slice    synthesis  -215 (est.)      see record         n/a    n/a      n/a   19,019           commit 613d00d
 place-1   vfu_slice    placement  -83.1            -9,710             n/a    n/a      n/a   see record       working tree after 613d00d
 place-1   vfu_top      placement  -1,245.4         -1,522,476         n/a    n/a      n/a   see record       working tree after 613d00d
+place-2   vfu_slice    placement  -107.7           -16,000            n/a    n/a      n/a   see record       commit a924025
+place-2   vfu_top      placement  -1,702.3         -1,299,026         n/a    n/a      n/a   see record       commit a924025
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,
-``synth_2.rst`` and ``place_1.rst``.
+``synth_2.rst``, ``place_1.rst`` and ``place_2.rst``.
