@@ -5,6 +5,7 @@
 
 include tools/tools.mk
 
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 8
 BUILD        ?= build

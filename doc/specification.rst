@@ -491,6 +491,22 @@ Slice columns          4 x 180 + 3 x 12             756 um
 West and east regions  862 - 756                    106 um together
 ====================== ============================ =========================
 
+The first synthesis with one lane a slice measured far more standard-cell
+area than the plan's estimate, so the outline was set from it. The table
+below gives the measured outline of the flow's floorplan (runs place-1 and
+place-2), which the RTL freeze will confirm.
+
+====================== ============================ =========================
+Quantity               Derivation                   Measured
+====================== ============================ =========================
+Payload banks          8 x 16.72 x 84.0 um          11,236 um2
+Table macros           2 x 8.36 x 33.6 um           562 um2
+Standard cells         first synthesis, one lane    18,473 um2
+Slice                  195.804 x 198.450 um         38,858 um2, 54.7% placed
+Die                    901.692 x 409.860 um         ratio 2.2
+Channels               vertical and horizontal      11.988 and 11.880 um
+====================== ============================ =========================
+
 The west region holds the input, lift, hash, coalesce and dispatch units,
 with the register file in its south-west corner. The east region holds the
 result merge and the eviction merge.
@@ -549,8 +565,8 @@ through one register in each slice of a row, like the beat records.
 Each slice carries its supply on M6 straps, which the M7 straps of the top
 join. The static IR-drop limit of 3% is shared out as 2% inside a slice and
 1% at the top, because the drops of the two levels add. The slice check uses
-2.5 mW for each payload bank and 1.2 mW for each table macro, 24.8 mW a
-slice.
+2.5 mW for each payload bank and 1.2 mW for each table macro, 22.4 mW for
+a slice of one lane.
 
 At the top each slice is an abstract, so the top's sign-off configuration
 carries it as a macro load of its total power on the workload, spread over

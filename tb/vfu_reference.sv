@@ -228,8 +228,7 @@ package vfu_reference;
     bit [32:0] hit_key;
     longint    hit_voxel[3];
     bit [32:0] samples[$];
-    int        outside_least;
-    int        outside_most;
+    int        outside;
 
     function new();
       hit = 0;
@@ -237,8 +236,7 @@ package vfu_reference;
       hit_key = 0;
       foreach (hit_voxel[i])
         hit_voxel[i] = 0;
-      outside_least = 0;
-      outside_most = 0;
+      outside = 0;
     endfunction
   endclass
 
@@ -309,30 +307,25 @@ package vfu_reference;
       path.hit_inside = inside_window(w[0], w[1], w[2]);
       if (path.hit_inside)
         path.hit_key = voxel_key(w[0], w[1], w[2]);
-      else begin
-        path.outside_least++;
-        path.outside_most++;
-      end
+      else
+        path.outside++;
 
       for (int k = 1; k <= carve_n; k++) begin
         longint s[3];
         bit repeat_voxel;
-        bit outside;
+        bit beyond;
         if (depth < (k + 1) * 256)
           break;
         for (int i = 0; i < 3; i++)
           s[i] = (p[i] - ((longint'(k) * q[i]) >>> 3)) >>> 10;
         repeat_voxel = (s[0] == w[0] && s[1] == w[1] && s[2] == w[2]) ||
                        (s[0] == previous[0] && s[1] == previous[1] && s[2] == previous[2]);
-        outside = !inside_window(s[0], s[1], s[2]);
+        beyond = !inside_window(s[0], s[1], s[2]);
         for (int i = 0; i < 3; i++)
           previous[i] = s[i];
-        if (outside) begin
-          path.outside_most++;
-          if (!repeat_voxel)
-            path.outside_least++;
-        end
-        if (!repeat_voxel && !outside)
+        if (beyond && !repeat_voxel)
+          path.outside++;
+        if (!repeat_voxel && !beyond)
           path.samples.push_back(voxel_key(s[0], s[1], s[2]));
       end
       return path;
@@ -356,11 +349,9 @@ package vfu_reference;
     update_entry entries[$];
     int          updates;
     bit          split;
-    int          outside_least;
-    int          outside_most;
+    int          outside;
     longint      accepted_cycle;
     bit          stalled;
-    bit          arrived;
     bit [95:0]   seen;
 
     function new(int beat_number);
@@ -377,11 +368,9 @@ package vfu_reference;
       end
       updates = 0;
       split = 0;
-      outside_least = 0;
-      outside_most = 0;
+      outside = 0;
       accepted_cycle = 0;
       stalled = 0;
-      arrived = 0;
       seen = '0;
     endfunction
   endclass
@@ -390,6 +379,11 @@ package vfu_reference;
   // Update history of one brick coordinate
   // -------------------------------------------------------------------------
 
+  // The replacement policy is not modelled. A brick keeps every update since
+  // its last settled eviction, and starts lists the places where its current
+  // lifetime may have begun. Saturated values can make two cuts give the same
+  // evicted words, so every such cut stays a candidate until a later eviction
+  // or a result rules it out.
   class brick_history;
     bit [29:0]   brick;
     update_entry updates[$];
@@ -473,14 +467,9 @@ package vfu_reference;
     int            error_limit;
     int            beats;
     int            pixel_beats;
-    int            headers;
     int            split_beats;
-    longint        outside_least;
-    longint        outside_most;
-    longint        update_count;
+    longint        outside;
     int            evictions;
-    int            results_checked;
-    int            results_deferred;
 
     function new();
       geometry = null;
@@ -490,14 +479,9 @@ package vfu_reference;
       error_limit = 8;
       beats = 0;
       pixel_beats = 0;
-      headers = 0;
       split_beats = 0;
-      outside_least = 0;
-      outside_most = 0;
-      update_count = 0;
+      outside = 0;
       evictions = 0;
-      results_checked = 0;
-      results_deferred = 0;
     endfunction
 
     function void fail(string text);
@@ -510,8 +494,7 @@ package vfu_reference;
     function void reset_core();
       histories.delete();
       geometry = null;
-      outside_least = 0;
-      outside_most = 0;
+      outside = 0;
     endfunction
 
     function void deliver(snapshot value);
@@ -529,7 +512,6 @@ package vfu_reference;
       record.last = last;
       record.probe = probe;
       if (user) begin
-        headers++;
         geometry = new(data);
         in_force = delivered;
         record.frame = data[295:280];
@@ -556,14 +538,12 @@ package vfu_reference;
         else begin
           paths[p] = geometry.lift(pixel[147:136], pixel[159:148], depth[p], in_force.carve_n);
           record.dropped[p] = paths[p].hit && !paths[p].hit_inside;
-          record.outside_least += paths[p].outside_least;
-          record.outside_most += paths[p].outside_most;
+          record.outside += paths[p].outside;
         end
         record.valid[p] = paths[p].hit && paths[p].hit_inside;
         record.key[p] = record.valid[p] ? paths[p].hit_key : '0;
       end
-      outside_least += record.outside_least;
-      outside_most += record.outside_most;
+      outside += record.outside;
 
       // hits first, then samples in order of k
       for (int p = 0; p < 2; p++)
@@ -601,7 +581,6 @@ package vfu_reference;
           history_of(brick).append(entry);
       end
       record.updates = list.size();
-      update_count += list.size();
       foreach (lane_load[i])
         if (lane_load[i] > 4)
           record.split = 1;
@@ -644,7 +623,6 @@ package vfu_reference;
         return;
       for (int p = 0; p < 2; p++)
         check_pixel(record, p, data[48 * p +: 48]);
-      results_checked++;
     endfunction
 
     function void check_pixel(beat_record record, int p, bit [47:0] seen);
@@ -839,9 +817,6 @@ package vfu_reference;
           entry.expected.push_back({j == pair_start[i], label[3:0], state[position][8 * label +: 8]});
         end
       end
-      foreach (history.updates[j])
-        if (j < new_starts[0] && history.updates[j].hits != 0 && !history.updates[j].observed)
-          results_deferred++;
 
       repeat (new_starts[0])
         void'(history.updates.pop_front());

@@ -170,7 +170,7 @@ package vfu_scene;
     // Pixel and depth whose hit lands in a given voxel, by the fixed-point model
     function bit aim(int x, int y, int z, output int u, output int v, output int depth);
       real offset[3];
-      real seen_from[3];
+      real relative[3];
       int u0;
       int v0;
       int d0;
@@ -178,15 +178,15 @@ package vfu_scene;
       offset[1] = y + 0.5 - position[1];
       offset[2] = z + 0.5 - position[2];
       for (int j = 0; j < 3; j++)
-        seen_from[j] = rotation[j] * offset[0] + rotation[3 + j] * offset[1] + rotation[6 + j] * offset[2];
+        relative[j] = rotation[j] * offset[0] + rotation[3 + j] * offset[1] + rotation[6 + j] * offset[2];
       u = 0;
       v = 0;
       depth = 0;
-      if (seen_from[2] < 1.0)
+      if (relative[2] < 1.0)
         return 0;
-      u0 = $rtoi(cx + fx * seen_from[0] / seen_from[2] + 0.5);
-      v0 = $rtoi(cy + fy * seen_from[1] / seen_from[2] + 0.5);
-      d0 = $rtoi(seen_from[2] * 256.0 + 0.5);
+      u0 = $rtoi(cx + fx * relative[0] / relative[2] + 0.5);
+      v0 = $rtoi(cy + fy * relative[1] / relative[2] + 0.5);
+      d0 = $rtoi(relative[2] * 256.0 + 0.5);
       for (int radius = 0; radius <= 3; radius++)
         for (int du = -radius; du <= radius; du++)
           for (int dv = -radius; dv <= radius; dv++)

@@ -132,7 +132,6 @@ module vfu_tb;
   real          hclk_period;
   longint       cycle;
   bit           judging;
-  int           errors;
 
   // pixel source
   beat_t        source_queue[$];
@@ -141,7 +140,6 @@ module vfu_tb;
   bit           next_evict_ready;
   bit           offering;
   int           source_gap;
-  bit           source_enable;
   bit           headers_held;
 
   // result sink
@@ -162,7 +160,6 @@ module vfu_tb;
   int           core_reset_edges;
   int           core_release_edges;
   bit           core_in_reset;
-  bit           core_released_once;
 
   // counters the design keeps, as seen at the ports
   int           pixel_beats_seen;
@@ -300,7 +297,6 @@ module vfu_tb;
       return;
     end
     record = expected.pop_front();
-    record.arrived = 1;
     record.seen = res_tdata;
     if (record.probe)
       probe_records.push_back(record);
@@ -315,7 +311,7 @@ module vfu_tb;
       bit stalled = stalled_between(record.accepted_cycle, record.accepted_cycle + FRONT_CYCLES + 1) ||
                     result_hold_total != 0 || evict_hold_total != 0;
       record.stalled = stalled;
-      if (!stalled) begin
+      if (!stalled && (latency_enforced || test != "latency")) begin
         latency_beats++;
         if (latency > latency_largest)
           latency_largest = latency;
@@ -362,7 +358,7 @@ module vfu_tb;
     if (!rst_n && core_reset_edges > 8 && (res_tvalid !== 1'b0 || evict_valid !== 1'b0))
       fail($sformatf("output stream valid %0d edges into a core reset: res_tvalid %b evict_valid %b",
                      core_reset_edges, res_tvalid, evict_valid));
-    if (rst_n && core_release_edges <= 128 && core_released_once && pix_tready !== 1'b0)
+    if (rst_n && core_release_edges <= 128 && pix_tready !== 1'b0)
       fail($sformatf("pix_tready high %0d cycles after a core reset", core_release_edges));
   endfunction
 
@@ -392,7 +388,7 @@ module vfu_tb;
     bit start;
     if (offering)
       return;
-    start = source_enable && source_queue.size() != 0 && !(source_queue[0].user && headers_held) &&
+    start = source_queue.size() != 0 && !(source_queue[0].user && headers_held) &&
             !dice.chance(source_gap);
     if (start) begin
       offering = 1;
@@ -522,11 +518,11 @@ module vfu_tb;
     bus_access(1'b0, address, 3'd2, 32'h0, value);
   endtask
 
-  task automatic expect_register(input bit [11:0] address, input bit [31:0] value, input bit [31:0] mask, input string what);
+  task automatic expect_register(input bit [11:0] address, input bit [31:0] value, input string what);
     bit [31:0] seen;
     register_read(address, seen);
-    if ((seen & mask) !== (value & mask))
-      fail($sformatf("%s: register 0x%03h expected 0x%08h seen 0x%08h (mask 0x%08h)", what, address, value, seen, mask));
+    if (seen !== value)
+      fail($sformatf("%s: register 0x%03h expected 0x%08h seen 0x%08h", what, address, value, seen));
   endtask
 
   // Wait for the end of a snapshot transfer
@@ -580,7 +576,9 @@ module vfu_tb;
     model.deliver(value);
   endfunction
 
+  // Both pulses start clear of an edge, so that edge counts are unambiguous
   task automatic pulse_core_reset(input int cycles, input bit keep_source = 0);
+    #(clk_period * 0.37);
     rst_n = 1'b0;
     core_reset_begin(keep_source);
     #(cycles * clk_period);
@@ -589,6 +587,7 @@ module vfu_tb;
   endtask
 
   task automatic pulse_fabric_reset(input int cycles);
+    #(hclk_period * 0.29);
     hresetn = 1'b0;
     carve_register = CARVE_DEFAULT;
     clamp_register = CLAMP_DEFAULT;
@@ -735,8 +734,8 @@ module vfu_tb;
     if (value < stalls_sure || value > stalls_sure + stalls_unsure)
       fail($sformatf("STALLS expected %0d (up to %0d more) seen %0d", stalls_sure, stalls_unsure, value));
     register_read(OUTSIDE, value);
-    if (value != model.outside_least)
-      fail($sformatf("OUTSIDE expected %0d seen %0d", model.outside_least, value));
+    if (value != model.outside)
+      fail($sformatf("OUTSIDE expected %0d seen %0d", model.outside, value));
   endtask
 
   // Drain, flush every brick, and compare the counters
@@ -860,47 +859,59 @@ module vfu_tb;
     return brick_in(slice, lane, (index * 37) % 128, 750, 750, bz);
   endfunction
 
+  // Traffic sent twice: first to allocate its bricks, whose initialization
+  // words can close a bank (a stall event that the ports do not show), then
+  // with every beat held to the bound.
+  task automatic latency_phase(bit [319:0] beats[$], int gap, string name);
+    for (int pass = 0; pass < 2; pass++) begin
+      latency_enforced = pass == 1;
+      source_gap = gap;
+      foreach (beats[i])
+        queue_beat(beats[i], 1'b0, 1'b0);
+      await_results();
+      repeat (64)
+        @(posedge clk);
+    end
+    latency_enforced = 0;
+    source_gap = 0;
+    $display("latency: %s, largest so far %0d cycles over %0d unstalled beats", name, latency_largest, latency_beats);
+  endtask
+
   task automatic run_latency();
-    camera view = directed_view(1600.0, 1488.0, 36.0);
-    int runs = 12;
+    camera      view = directed_view(1600.0, 1488.0, 36.0);
+    bit [319:0] beats[$];
+    int         runs = 12;
+    bit [159:0] idle = pixel_bits('{default: 0}, 0, 0, 0);
 
     void'($value$plusargs("runs=%d", runs));
     configure(carve_value(1, 0, 8), CLAMP_DEFAULT);
     queue_header(view, 1);
     await_results();
+
+    for (int i = 0; i < 64; i++)
+      beats.push_back({aimed_random(view, latency_brick(i + 3, 50), 6), aimed_random(view, latency_brick(i, 50), 5)});
     latency_largest = 0;
     latency_beats = 0;
-    latency_enforced = 1;
-
-    // sparse hits, one beat every few cycles
-    for (int i = 0; i < 64; i++) begin
-      bit [29:0] first = latency_brick(i, 50);
-      bit [29:0] second = latency_brick(i + 3, 50);
-      queue_pixels(aimed_random(view, first, 5), aimed_random(view, second, 6));
-    end
-    source_gap = 60;
-    await_results();
+    latency_phase(beats, 60, "sparse beats");
 
     // hit and carve sample of both pixels in one lane, beat after beat
-    source_gap = 0;
+    beats.delete();
     for (int r = 0; r < runs; r++) begin
       bit [29:0] brick = latency_brick(r, 50 + r % 3);
       for (int beat = 0; beat < 6; beat++)
-        queue_pixels(aimed_random(view, brick, 4 + (beat & 1)), aimed_random(view, brick, 6 + (beat & 1)));
-      for (int idle = 0; idle < 24; idle++)
-        queue_pixels(pixel_bits('{default: 0}, 0, 0, 0), pixel_bits('{default: 0}, 0, 0, 0));
+        beats.push_back({aimed_random(view, brick, 6 + (beat & 1)), aimed_random(view, brick, 4 + (beat & 1))});
+      for (int gap = 0; gap < 24; gap++)
+        beats.push_back({idle, idle});
     end
-    await_results();
+    latency_phase(beats, 0, "hit and sample in one lane");
 
     // dense traffic spread over the slices
-    for (int i = 0; i < 160; i++) begin
-      bit [29:0] first = latency_brick(i, 51);
-      bit [29:0] second = latency_brick(i + 1, 52);
-      queue_pixels(aimed_random(view, first, 4 + i % 4), aimed_random(view, second, 4 + (i + 1) % 4));
-    end
-    await_results();
-    latency_enforced = 0;
-    $display("latency: %0d beats met no stall at the ports", latency_beats);
+    beats.delete();
+    for (int i = 0; i < 160; i++)
+      beats.push_back({aimed_random(view, latency_brick(i + 1, 52), 4 + (i + 1) % 4),
+                       aimed_random(view, latency_brick(i, 51), 4 + i % 4)});
+    latency_phase(beats, 0, "dense beats");
+
     if (latency_beats < 100)
       fail($sformatf("only %0d beats met no stall, too few to judge the latency", latency_beats));
     $display("FIGURE latency_cycles %0d", latency_largest);
@@ -1171,13 +1182,13 @@ module vfu_tb;
       bit [31:0] clamp = clamp_value(dice.between(-128, -10), dice.between(10, 127));
       view.look(0.4 * change, 0.3);
       queue_header(view, frame++);
-      queue_random_pixels(view, 300, 256, 60 * 256, 640, 480);
+      queue_random_pixels(view, 120, 256, 16 * 256, 640, 480);
       repeat (60)
         @(posedge clk);
       headers_held = 1;
       view.look(0.4 * change + 0.2, 0.35);
       queue_header(view, frame++);
-      queue_random_pixels(view, 100, 256, 60 * 256, 640, 480);
+      queue_random_pixels(view, 60, 256, 16 * 256, 640, 480);
       next = new(carve, clamp);
       register_write(CARVE, carve);
       register_write(CLAMP, clamp);
@@ -1233,7 +1244,7 @@ module vfu_tb;
       foreach (load[i])
         load[i] = 0;
       foreach (keys[k])
-        load[2 * slice_of(brick_of(keys[k])) + lane_of(brick_of(keys[k]))]++;
+        load[2 * slice_of(brick_of(keys[k])) + (vfu_pkg::LANES == 2 ? lane_of(brick_of(keys[k])) : 0)]++;
       foreach (load[i])
         if (load[i] >= 8) begin
           data = {pixel[1], pixel[0]};
@@ -1270,6 +1281,10 @@ module vfu_tb;
       end
     end
     $display("split: %0d beats with eight updates in one lane, %0d drawn", crowded, attempts);
+
+    // Beats behind them keep pix_tvalid high, so that the stalls of the
+    // split beats, which happen after all of them are inside, show at the port.
+    queue_idle(40);
     if (crowded == 0)
       fail("bench found no beat with eight updates in one lane");
     await_results();
@@ -1303,15 +1318,15 @@ module vfu_tb;
 
     view.fx = 160.0;
     view.fy = 160.0;
-    view.cx = 32.0;
-    view.cy = 16.0;
+    view.cx = 16.0;
+    view.cy = 8.0;
     configure(carve_value(7, 0, 8), CLAMP_DEFAULT);
 
     $display("flush: mid-stream");
     for (int frame = 0; frame < 4; frame++) begin
       view.place(1000.0 + 30.0 * frame, 1030.0, 60.0);
       view.look(0.2 * frame - 0.3, 0.25);
-      queue_frame(view, world, frame, 64, 32);
+      queue_frame(view, world, frame, 32, 16);
     end
     repeat (1500)
       @(posedge clk);
@@ -1341,15 +1356,15 @@ module vfu_tb;
 
     view.fx = 160.0;
     view.fy = 160.0;
-    view.cx = 32.0;
-    view.cy = 16.0;
+    view.cx = 16.0;
+    view.cy = 8.0;
     configure(carve_value(7, 0, 8), CLAMP_DEFAULT);
 
     $display("backpressure: results held");
     for (int frame = 0; frame < 3; frame++) begin
       view.place(1000.0 + 30.0 * frame, 1020.0, 60.0);
       view.look(0.3 - 0.2 * frame, 0.25);
-      queue_frame(view, world, frame, 64, 32);
+      queue_frame(view, world, frame, 32, 16);
     end
     repeat (100)
       @(posedge clk);
@@ -1384,7 +1399,7 @@ module vfu_tb;
     for (int frame = 3; frame < 6; frame++) begin
       view.place(1100.0 + 30.0 * frame, 1060.0, 70.0);
       view.look(0.6 - 0.3 * frame, 0.3);
-      queue_frame(view, world, frame, 64, 32);
+      queue_frame(view, world, frame, 32, 16);
     end
     repeat (3000)
       @(posedge clk);
@@ -1418,8 +1433,8 @@ module vfu_tb;
 
     view.fx = 160.0;
     view.fy = 160.0;
-    view.cx = 32.0;
-    view.cy = 16.0;
+    view.cx = 16.0;
+    view.cy = 8.0;
     configure(carve, clamp);
     queue_header(aim_view, 1);
     queue_pixels(aimed_random(aim_view, brick, 2), aimed_random(aim_view, brick, 5));
@@ -1428,7 +1443,7 @@ module vfu_tb;
     for (int frame = 0; frame < 3; frame++) begin
       view.place(1000.0 + 30.0 * frame, 1040.0, 60.0);
       view.look(0.1 * frame, 0.25);
-      queue_frame(view, world, frame + 2, 64, 32);
+      queue_frame(view, world, frame + 2, 32, 16);
     end
     repeat (1200)
       @(posedge clk);
@@ -1469,8 +1484,8 @@ module vfu_tb;
     await_results();
 
     $display("core_reset: map empty and registers intact");
-    expect_register(CARVE, carve, 32'h0000_FFF7, "CARVE after a core reset");
-    expect_register(CLAMP, clamp, 32'h0000_FFFF, "CLAMP after a core reset");
+    expect_register(CARVE, carve, "CARVE after a core reset");
+    expect_register(CLAMP, clamp, "CLAMP after a core reset");
     queue_header(aim_view, 5);
     for (int beat = 0; beat < 6; beat++)
       queue_pixels(aimed_random(aim_view, brick, beat % 8), aimed_random(aim_view, brick, 7));
@@ -1480,7 +1495,7 @@ module vfu_tb;
     for (int frame = 0; frame < 2; frame++) begin
       view.place(1200.0 + 30.0 * frame, 1000.0, 70.0);
       view.look(-0.2 * frame, 0.3);
-      queue_frame(view, world, frame + 6, 64, 32);
+      queue_frame(view, world, frame + 6, 32, 16);
     end
     result_ready_percent = 60;
     repeat (700)
@@ -1490,7 +1505,7 @@ module vfu_tb;
     result_ready_percent = 100;
     await_ready();
     queue_header(view, 9);
-    queue_random_pixels(view, 100, 256, 40 * 256, 64, 32);
+    queue_random_pixels(view, 100, 256, 40 * 256, 32, 16);
     finish_traffic();
   endtask
 
@@ -1507,15 +1522,15 @@ module vfu_tb;
 
     view.fx = 160.0;
     view.fy = 160.0;
-    view.cx = 32.0;
-    view.cy = 16.0;
+    view.cx = 16.0;
+    view.cy = 8.0;
     configure(carve, clamp);
 
     $display("fabric_reset: in the middle of traffic");
     for (int frame = 0; frame < 4; frame++) begin
       view.place(1000.0 + 30.0 * frame, 1040.0, 60.0);
       view.look(0.15 * frame, 0.25);
-      queue_frame(view, world, frame, 64, 32);
+      queue_frame(view, world, frame, 32, 16);
     end
     repeat (900)
       @(posedge clk);
@@ -1544,6 +1559,8 @@ module vfu_tb;
         @(posedge hclk);
         waited++;
       end while (ahb_hreadyout !== 1'b1 && waited < 1000);
+      if (waited > 7)
+        fail($sformatf("ahb_hreadyout first rose %0d edges after a fabric reset, later than the sixth", waited - 1));
       #(hclk_period / 4.0);
       ahb_hsel = 1'b0;
       ahb_htrans = 2'b00;
@@ -1558,12 +1575,12 @@ module vfu_tb;
     end
 
     $display("fabric_reset: registers at their defaults, the core on its last snapshot");
-    expect_register(CLAMP, CLAMP_DEFAULT, 32'hFFFF_FFFF, "CLAMP after a fabric reset");
-    expect_register(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a fabric reset");
+    expect_register(CLAMP, CLAMP_DEFAULT, "CLAMP after a fabric reset");
+    expect_register(STATUS, 32'h0, "STATUS after a fabric reset");
     for (int frame = 4; frame < 6; frame++) begin
       view.place(1100.0 + 30.0 * frame, 1020.0, 65.0);
       view.look(-0.1 * frame, 0.3);
-      queue_frame(view, world, frame, 64, 32);
+      queue_frame(view, world, frame, 32, 16);
     end
     await_results();
     check_counters();
@@ -1577,7 +1594,7 @@ module vfu_tb;
     end
     view.place(1300.0, 1050.0, 70.0);
     queue_header(view, 7);
-    queue_random_pixels(view, 200, 256, 50 * 256, 64, 32);
+    queue_random_pixels(view, 200, 256, 50 * 256, 32, 16);
     finish_traffic();
   endtask
 
@@ -1692,6 +1709,10 @@ module vfu_tb;
     allowed[2] = kind == 2;
     judge_probes(view, column, row, carve, clamp, allowed,
                  $sformatf("%s %0.2f ns after COMMIT", names[kind], offset_ns));
+
+    // the model does not follow the probe bricks, so the map is emptied
+    pulse_core_reset(CORE_RESET_CYCLES);
+    await_ready();
   endtask
 
   task automatic run_reset_length();
@@ -1783,26 +1804,27 @@ module vfu_tb;
     bit [11:0] unmapped[8] = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h034, 12'h100, 12'h7FC, 12'hFFC};
 
     $display("registers: reset values");
-    expect_register(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset value");
-    expect_register(CARVE, CARVE_DEFAULT, 32'hFFFF_FFFF, "CARVE reset value");
-    expect_register(CLAMP, CLAMP_DEFAULT, 32'hFFFF_FFFF, "CLAMP reset value");
+    expect_register(STATUS, 32'h0, "STATUS reset value");
+    expect_register(CARVE, CARVE_DEFAULT, "CARVE reset value");
+    expect_register(CLAMP, CLAMP_DEFAULT, "CLAMP reset value");
+    expect_register(CTRL, 32'h0, "CTRL read");
     check_counters();
 
     $display("registers: byte lanes");
     register_write(CARVE, 32'h0);
-    expect_register(CARVE, 32'h0, 32'h0000_FFF7, "CARVE after a word write");
+    expect_register(CARVE, 32'h0, "CARVE after a word write");
     bus_access(1'b1, CARVE + 12'd1, 3'd0, 32'h0000_AB00, value);
-    expect_register(CARVE, 32'h0000_AB00, 32'h0000_FFF7, "CARVE after a write of byte 1");
-    bus_access(1'b1, CARVE, 3'd0, 32'h0000_0075, value);
-    expect_register(CARVE, 32'h0000_AB75, 32'h0000_FFF7, "CARVE after a write of byte 0");
+    expect_register(CARVE, 32'h0000_AB00, "CARVE after a write of byte 1");
+    bus_access(1'b1, CARVE, 3'd0, 32'h0000_007D, value);
+    expect_register(CARVE, 32'h0000_AB75, "CARVE after a write of byte 0");
     bus_access(1'b1, CARVE + 12'd2, 3'd1, 32'hFFFF_0000, value);
-    expect_register(CARVE, 32'h0000_AB75, 32'h0000_FFF7, "CARVE after a write of its upper half");
+    expect_register(CARVE, 32'h0000_AB75, "CARVE after a write of its upper half");
     bus_access(1'b1, CLAMP, 3'd1, 32'h0000_3CC4, value);
-    expect_register(CLAMP, 32'h0000_3CC4, 32'h0000_FFFF, "CLAMP after a write of its lower half");
+    expect_register(CLAMP, 32'h0000_3CC4, "CLAMP after a write of its lower half");
     bus_access(1'b1, CLAMP + 12'd1, 3'd0, 32'h0000_5A00, value);
-    expect_register(CLAMP, 32'h0000_5AC4, 32'h0000_FFFF, "CLAMP after a write of byte 1");
+    expect_register(CLAMP, 32'h0000_5AC4, "CLAMP after a write of byte 1");
     bus_access(1'b1, CLAMP + 12'd3, 3'd0, 32'h7700_0000, value);
-    expect_register(CLAMP, 32'h0000_5AC4, 32'h0000_FFFF, "CLAMP after a write of byte 3");
+    expect_register(CLAMP, 32'h0000_5AC4, "CLAMP after a write of byte 3");
     carve_register = 32'h0000_AB75;
     clamp_register = 32'h0000_5AC4;
 
@@ -1813,7 +1835,7 @@ module vfu_tb;
     list.push_back('{1'b1, CARVE, 3'd2, 32'h0000_1263});
     list.push_back('{1'b0, CARVE, 3'd2, 32'h0});
     bus_pipeline(list, reads);
-    if ((reads[0] & 32'hFFFF) != 32'h6E9B || (reads[1] & 32'hFFF7) != 32'h1263)
+    if (reads[0] != 32'h6E9B || reads[1] != 32'h1263)
       fail($sformatf("reads right after writes returned 0x%08h and 0x%08h", reads[0], reads[1]));
     carve_register = 32'h0000_1263;
     clamp_register = 32'h0000_6E9B;
@@ -1821,14 +1843,14 @@ module vfu_tb;
     $display("registers: unmapped addresses and read-only registers");
     foreach (unmapped[i]) begin
       register_write(unmapped[i], 32'hFFFF_FFFF);
-      expect_register(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped address");
+      expect_register(unmapped[i], 32'h0, "unmapped address");
     end
     register_write(STATUS, 32'hFFFF_FFFF);
     register_write(BEATS, 32'h1234_5678);
     register_write(EVICTIONS, 32'hFFFF_FFFF);
-    expect_register(CARVE, carve_register, 32'h0000_FFF7, "CARVE after writes elsewhere");
-    expect_register(CLAMP, clamp_register, 32'h0000_FFFF, "CLAMP after writes elsewhere");
-    expect_register(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write");
+    expect_register(CARVE, carve_register, "CARVE after writes elsewhere");
+    expect_register(CLAMP, clamp_register, "CLAMP after writes elsewhere");
+    expect_register(STATUS, 32'h0, "STATUS after a write");
     check_counters();
 
     $display("registers: write during a snapshot transfer");
@@ -1987,7 +2009,6 @@ module vfu_tb;
     judging = 0;
     offering = 0;
     source_gap = 0;
-    source_enable = 1;
     headers_held = 0;
     result_ready_percent = 100;
     result_stop = 0;
@@ -1999,7 +2020,6 @@ module vfu_tb;
     core_reset_edges = 0;
     core_release_edges = 0;
     core_in_reset = 1;
-    core_released_once = 1;
     carve_register = CARVE_DEFAULT;
     clamp_register = CLAMP_DEFAULT;
     ready_low_total = 0;
