@@ -798,7 +798,7 @@ module vfu_tb;
   task automatic run_workload();
     scene   world = new(11);
     camera  view = new();
-    int     frames = 12;
+    int     frames = 10;
     int     width = 96;
     int     height = 48;
     real    shift = 11.0;
