@@ -172,9 +172,9 @@ include model/model.mk
 
 .PHONY: function ci
 
-# Lock, design description and testbench, with the slice tested in place
+# Lock, design description, testbench and mutants, with the slice tested in place
 function:
-	signoff run signoff/vfu_top.toml --only lock,design,bench --out $(BUILD)/signoff/vfu_top.function
+	signoff run signoff/vfu_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/vfu_top.function
 
 ci:
 	scripts/ci_steps.sh
