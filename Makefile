@@ -75,6 +75,7 @@ $(SLICE)/4_scan.odb: $(SLICE)/scan.sum
 	$(call stage,vfu_slice) $(PNR) flow/scan.tcl > $(SLICE)/4_scan.log 2>&1
 
 $(SLICE)/place.sum: $(SLICE)/4_scan.odb flow/place.tcl flow/libs.tcl flow/vfu_slice.settings.tcl \
+                    $(wildcard flow/vfu_slice.*_place.tcl) \
                     constraints/vfu_slice.func.sdc FORCE
 	$(checksum)
 $(SLICE)/5_place.odb: $(SLICE)/place.sum
@@ -135,6 +136,7 @@ $(TOP)/4_scan.odb: $(TOP)/scan.sum
 	$(call stage,vfu_top) $(PNR) flow/scan.tcl > $(TOP)/4_scan.log 2>&1
 
 $(TOP)/place.sum: $(TOP)/4_scan.odb flow/place.tcl flow/libs.tcl flow/vfu_top.settings.tcl \
+                  $(wildcard flow/vfu_top.*_place.tcl) \
                   constraints/vfu_top.func.sdc FORCE
 	$(checksum)
 $(TOP)/5_place.odb: $(TOP)/place.sum

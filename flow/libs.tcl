@@ -13,6 +13,14 @@ set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
 set_thread_count $::env(THREADS)
 
+# Level hooks: flow/LEVEL.STEP.tcl, sourced where a stage names STEP
+proc level_hook {step} {
+  set script flow/$::level.$step.tcl
+  if {[file exists $script]} {
+    uplevel #0 [list source $script]
+  }
+}
+
 # ===========================================================================
 # Physical views
 # ===========================================================================

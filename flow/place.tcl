@@ -19,12 +19,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICGx*DC_* DHL* DLL*}
 # ===========================================================================
 
 buffer_ports
+level_hook pre_place
 
 # ===========================================================================
 # Global placement
 # ===========================================================================
 
 global_placement -timing_driven -skip_initial_place -density $place_density
+level_hook post_place
 
 # ===========================================================================
 # Repair and legalization
