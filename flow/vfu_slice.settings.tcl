@@ -29,8 +29,10 @@ set pin_band_low    4.0
 set pin_band_high   [expr {$die_height - 84.0 - 6.0}]
 set pin_depth       0.5
 
-# Width of the strip along the east edge that holds the output registers
+# Width of the strip along the east edge that holds the output registers,
+# and the output pins that each fenced tile of it serves
 set port_strip      12.0
+set port_tile_pins  16
 
 # ===========================================================================
 # Power grid

@@ -41,6 +41,8 @@ module vfu_allocator
   input  logic [LANES-1:0][TAG_W-1:0]          request_tag,
   input  logic [LANES-1:0][3:0]                view_valid,
   input  logic [LANES-1:0][3:0][BRICK_W-1:0]   view_brick,
+  input  logic [LANES-1:0][3:0]                view_patched,
+  input  logic [LANES-1:0][3:0][BRICK_W-1:0]   copy_brick,
   output logic [LANES-1:0]                     request_served,
   output logic [BRICK_W-1:0]                   served_brick,
   output logic [LANES-1:0]                     init_accept,
@@ -238,6 +240,13 @@ module vfu_allocator
     end
   end
 
+  // The reference bits are looked up by the probe's own copy of each way
+  // and by the last written word, and the probe's patch only picks between
+  // them, so the 256-way lookup does not wait for the set compare.
+  logic prior_referenced;
+
+  assign prior_referenced = reference[prior_word[10:3]];
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       look_full[l]      <= request_full[l];
@@ -248,7 +257,8 @@ module vfu_allocator
       look_last[l]      <= last_victim[request_set[l]];
       for (int w = 0; w < 4; w++) begin
         logic referenced;
-        referenced = reference[view_brick[l][w]] && !(sweep_clear && hand == view_brick[l][w]);
+        referenced = view_patched[l][w] ? prior_referenced : reference[copy_brick[l][w]];
+        referenced = referenced && !(sweep_clear && hand == view_brick[l][w]);
         for (int t = 0; t < LANES; t++) begin
           referenced = referenced || (touch_valid[t] && touch_brick[t] == view_brick[l][w]);
         end

@@ -33,20 +33,26 @@ module vfu_lane_queue
   // Update selection
   // ===========================================================================
 
+  // A match leaves out the record's valid bit, which has the largest fanout
+  // of the port and arrives late at the far end of its net. The valid bit
+  // gates only the final selects (slot_valid, from_record, record_hit), so
+  // the picks and fields of a record that is not valid are never read.
+  logic [UPDATES-1:0] match;
   logic [UPDATES-1:0] take;
   logic [UPDATES-1:0][4:0] rank;
 
   always_comb begin
     for (int i = 0; i < UPDATES; i++) begin
-      take[i] = record.valid && record.updates[i].valid && record.updates[i].slice == slice_id;
+      match[i] = record.updates[i].valid && record.updates[i].slice == slice_id;
       if (LANES > 1) begin
-        take[i] = take[i] && record.updates[i].tag[TAG_W-1] == LANE[0];
+        match[i] = match[i] && record.updates[i].tag[TAG_W-1] == LANE[0];
       end
+      take[i] = record.valid && match[i];
     end
   end
 
   // Each rank is its own count of the earlier matches, which is shallower
-  // than a running sum.
+  // than a running sum. It only feeds the overflow check.
   always_comb begin
     for (int i = 0; i < UPDATES; i++) begin
       logic [UPDATES-1:0] earlier;
@@ -55,58 +61,143 @@ module vfu_lane_queue
     end
   end
 
-  // Compaction into four slots
-  logic [LANE_LIMIT-1:0] slot_valid;
-  entry_t [LANE_LIMIT-1:0] slot_entry;
+  // Match counts as thermometer codes
+  // Bit j is set for j or more matches, saturating at LANE_LIMIT. Counts are
+  // taken in groups of four updates, and the groups are summed in a tree, so
+  // the slot picks are a few gates deeper than the matches.
+  localparam int GROUPS = UPDATES / 4;
+
+  typedef logic [LANE_LIMIT:1] count_t;
+
+  function automatic count_t plus(input count_t a, input count_t b);
+    logic [LANE_LIMIT:0] x;
+    logic [LANE_LIMIT:0] y;
+    x = {a, 1'b1};
+    y = {b, 1'b1};
+    for (int j = 1; j <= LANE_LIMIT; j++) begin
+      plus[j] = 1'b0;
+      for (int part = 0; part <= j; part++) begin
+        plus[j] = plus[j] | (x[part] && y[j-part]);
+      end
+    end
+  endfunction
+
+  count_t [GROUPS-1:0]  group_total;
+  count_t [GROUPS-1:0]  group_before;
+  count_t [UPDATES-1:0] in_group;
+  count_t [UPDATES-1:0] ahead;
+  count_t               total;
 
   always_comb begin
-    for (int k = 0; k < LANE_LIMIT; k++) begin
-      slot_valid[k] = 1'b0;
-      slot_entry[k] = '0;
-      for (int i = 0; i < UPDATES; i++) begin
-        if (take[i] && rank[i] == 5'(k)) begin
-          slot_valid[k]        = 1'b1;
-          slot_entry[k].set    = record.updates[i].set;
-          slot_entry[k].tag    = record.updates[i].tag;
-          slot_entry[k].pos    = record.updates[i].pos;
-          slot_entry[k].hits   = record.updates[i].hits;
-          slot_entry[k].carves = record.updates[i].carves;
-        end
+    for (int g = 0; g < GROUPS; g++) begin
+      count_t local_count;
+      local_count = '0;
+      for (int p = 0; p < 4; p++) begin
+        in_group[4*g+p] = local_count;
+        local_count     = plus(local_count, count_t'(match[4*g+p]));
       end
-      slot_entry[k].seq        = record.seq;
-      slot_entry[k].clamp_low  = record.clamp_low;
-      slot_entry[k].clamp_high = record.clamp_high;
-      slot_entry[k].free_step  = record.free_step;
-      slot_entry[k].free_class = record.free_class;
+      group_total[g] = local_count;
     end
+  end
+
+  always_comb begin
+    count_t running;
+    running = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_before[g] = running;
+      running         = plus(running, group_total[g]);
+    end
+    total = running;
+  end
+
+  always_comb begin
+    for (int i = 0; i < UPDATES; i++) begin
+      ahead[i] = plus(group_before[i/4], in_group[i]);
+    end
+  end
+
+  // Update fields that travel into a queue entry, and the record's own
+  localparam int FIELD_W  = SET_W + TAG_W + 3 + 2 + 2;
+  localparam int COMMON_W = SEQ_W + 8 + 8 + 8 + 4;
+
+  logic [UPDATES-1:0][FIELD_W-1:0] field;
+  logic [FIELD_W-1:0][UPDATES-1:0] field_column;
+
+  always_comb begin
+    for (int i = 0; i < UPDATES; i++) begin
+      field[i] = {record.updates[i].set, record.updates[i].tag, record.updates[i].pos,
+                  record.updates[i].hits, record.updates[i].carves};
+      for (int b = 0; b < FIELD_W; b++) begin
+        field_column[b][i] = field[i][b];
+      end
+    end
+  end
+
+  // Slot picks, one-hot over the updates
+  logic [LANE_LIMIT-1:0][UPDATES-1:0] pick;
+  logic [LANE_LIMIT-1:0]              slot_valid;
+
+  always_comb begin
+    for (int i = 0; i < UPDATES; i++) begin
+      logic [LANE_LIMIT:0] at_least;
+      at_least = {ahead[i], 1'b1};
+      for (int k = 0; k < LANE_LIMIT; k++) begin
+        pick[k][i] = match[i] && at_least[k] && !at_least[k+1];
+      end
+    end
+    slot_valid = record.valid ? total : '0;
   end
 
   // Last hit of the record releases its class vectors
   // First match of the record, for the bypass to the probe
   logic [UPDATES-1:0] first;
   logic [UPDATES-1:0] take_hit;
+  logic [FIELD_W-1:0] first_field;
   entry_t             record_head;
 
   always_comb begin
     for (int i = 0; i < UPDATES; i++) begin
       logic [UPDATES-1:0] earlier;
       earlier  = (UPDATES'(1) << i) - UPDATES'(1);
-      first[i] = take[i] && (take & earlier) == '0;
-      take_hit[i] = take[i] && record.updates[i].hits != 2'b00;
+      first[i] = match[i] && (match & earlier) == '0;
+      take_hit[i] = match[i] && record.updates[i].hits != 2'b00;
+    end
+  end
+
+  // The first match's fields are chosen in two levels of four, first within
+  // each group and then between the groups, to avoid a chain of sixteen
+  // multiplexers from the port to the table address.
+  logic [GROUPS-1:0]                       group_any;
+  logic [GROUPS-1:0]                       group_first;
+  logic [GROUPS-1:0][FIELD_W-1:0]          group_field;
+  logic [FIELD_W-1:0][GROUPS-1:0]          group_column;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [3:0] local_match;
+      logic [3:0] local_first;
+      local_match  = match[4*g +: 4];
+      group_any[g] = local_match != '0;
+      for (int p = 0; p < 4; p++) begin
+        local_first[p] = local_match[p] && (local_match & ((4'd1 << p) - 4'd1)) == '0;
+      end
+      for (int b = 0; b < FIELD_W; b++) begin
+        group_field[g][b]  = (local_first & field_column[b][4*g +: 4]) != '0;
+        group_column[b][g] = group_field[g][b];
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first[g] = group_any[g] && (group_any & ((GROUPS'(1) << g) - GROUPS'(1))) == '0;
+    end
+    for (int b = 0; b < FIELD_W; b++) begin
+      first_field[b] = (group_first & group_column[b]) != '0;
     end
   end
 
   always_comb begin
     record_head = '0;
-    for (int i = 0; i < UPDATES; i++) begin
-      if (first[i]) begin
-        record_head.set    = record_head.set    | record.updates[i].set;
-        record_head.tag    = record_head.tag    | record.updates[i].tag;
-        record_head.pos    = record_head.pos    | record.updates[i].pos;
-        record_head.hits   = record_head.hits   | record.updates[i].hits;
-        record_head.carves = record_head.carves | record.updates[i].carves;
-      end
-    end
+    {record_head.set, record_head.tag, record_head.pos, record_head.hits,
+     record_head.carves}      = first_field;
     record_head.seq           = record.seq;
     record_head.clamp_low     = record.clamp_low;
     record_head.clamp_high    = record.clamp_high;
@@ -115,44 +206,74 @@ module vfu_lane_queue
     record_head.evidence_last = (take_hit & first) != '0 && (take_hit & ~first) == '0;
   end
 
-  logic [LANE_LIMIT-1:0] slot_hit;
   logic record_hit;
 
-  always_comb begin
-    for (int k = 0; k < LANE_LIMIT; k++) begin
-      slot_hit[k] = slot_valid[k] && slot_entry[k].hits != 2'b00;
-    end
-    record_hit = take_hit != '0;
-  end
-
-  entry_t [LANE_LIMIT-1:0] push_entry;
-
-  always_comb begin
-    push_entry = slot_entry;
-    for (int k = 0; k < LANE_LIMIT; k++) begin
-      push_entry[k].evidence_last = slot_hit[k];
-      for (int later = k + 1; later < LANE_LIMIT; later++) begin
-        if (slot_hit[later]) begin
-          push_entry[k].evidence_last = 1'b0;
-        end
-      end
-    end
-  end
+  assign record_hit = record.valid && take_hit != '0;
 
   // ===========================================================================
   // Staged slots
   // ===========================================================================
 
-  // The slots of a record wait here one cycle before they are written into
-  // the queue, which keeps the record's compaction away from the pointers.
-  // The first slot can still bypass both and go to the probe at once.
-  logic [LANE_LIMIT-1:0]   staged_valid;
-  entry_t [LANE_LIMIT-1:0] staged;
-  logic                    staged_skip;
-  logic                    staged_flush;
-  logic [LANE_LIMIT-1:0]   staged_left;
-  logic                    staged_any;
-  logic [2:0]              staged_count;
+  // A record's updates and its slot picks wait here one cycle before they
+  // are written into the queue. The picks come from the port in one cycle,
+  // but the multiplexers that they steer are left to the next, where the
+  // pointers and the head selection have time to spare. The first slot can
+  // still bypass both and go to the probe at once.
+  logic [LANE_LIMIT-1:0]              staged_valid;
+  logic [LANE_LIMIT-1:0][UPDATES-1:0] staged_pick;
+  logic [FIELD_W-1:0][UPDATES-1:0]    staged_column;
+  logic [COMMON_W-1:0]                staged_common;
+  entry_t [LANE_LIMIT-1:0]            staged;
+  logic                               staged_skip;
+  logic                               staged_flush;
+  logic [LANE_LIMIT-1:0]              staged_left;
+  logic                               staged_any;
+  logic [2:0]                         staged_count;
+
+  // A slot can only take an update at or above its own number.
+  for (genvar k = 0; k < LANE_LIMIT; k++) begin : g_pick
+    for (genvar i = 0; i < UPDATES; i++) begin : g_update
+      if (i < k) begin : g_never
+        assign staged_pick[k][i] = 1'b0;
+      end else begin : g_kept
+        always_ff @(posedge clk) begin
+          staged_pick[k][i] <= pick[k][i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_column <= field_column;
+    staged_common <= {record.seq, record.clamp_low, record.clamp_high, record.free_step,
+                      record.free_class};
+  end
+
+  // Slot entries
+  logic [LANE_LIMIT-1:0][FIELD_W-1:0] staged_field;
+  logic [LANE_LIMIT-1:0]              staged_hit;
+
+  always_comb begin
+    for (int k = 0; k < LANE_LIMIT; k++) begin
+      for (int b = 0; b < FIELD_W; b++) begin
+        staged_field[k][b] = (staged_pick[k] & staged_column[b]) != '0;
+      end
+    end
+    for (int k = 0; k < LANE_LIMIT; k++) begin
+      {staged[k].set, staged[k].tag, staged[k].pos, staged[k].hits, staged[k].carves,
+       staged[k].seq, staged[k].clamp_low, staged[k].clamp_high, staged[k].free_step,
+       staged[k].free_class} = {staged_field[k], staged_common};
+      staged_hit[k] = staged[k].hits != 2'b00;
+    end
+    for (int k = 0; k < LANE_LIMIT; k++) begin
+      staged[k].evidence_last = staged_hit[k];
+      for (int later = k + 1; later < LANE_LIMIT; later++) begin
+        if (staged_hit[later]) begin
+          staged[k].evidence_last = 1'b0;
+        end
+      end
+    end
+  end
 
   always_comb begin
     staged_left    = staged_valid;
@@ -180,7 +301,7 @@ module vfu_lane_queue
 
   assign from_queue  = count != 5'd0;
   assign from_staged = !from_queue && staged_any;
-  assign from_record = !from_queue && !staged_any && !staged_flush && take != '0;
+  assign from_record = !from_queue && !staged_any && !staged_flush && record.valid && match != '0;
   assign staged_head = staged_skip ? staged[1] : staged[0];
 
   assign head_valid = (from_queue || from_staged || from_record) && !flush_wait;
@@ -198,10 +319,6 @@ module vfu_lane_queue
       staged_skip  <= pop && from_record;
       staged_flush <= record.valid && record.flush;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    staged <= push_entry;
   end
 
   // ===========================================================================

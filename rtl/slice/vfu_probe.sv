@@ -34,6 +34,8 @@ module vfu_probe
   output logic [TAG_W-1:0]                 request_tag,
   output logic [3:0]                       view_valid,
   output logic [3:0][BRICK_W-1:0]          view_brick,
+  output logic [3:0]                       view_patched,
+  output logic [3:0][BRICK_W-1:0]          copy_brick,
   input  logic                             request_served,
   input  logic [BRICK_W-1:0]               served_brick,
   input  logic                             init_accept,
@@ -122,6 +124,14 @@ module vfu_probe
   logic [BRICK_W-1:0] brick;
 
   assign view = patch(copy, entry.set, prior_valid, prior_all, prior_set, prior_way, prior_word);
+
+  // Ways that the last table write replaced, and the bricks they held before
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      view_patched[w] = prior_valid && prior_set == entry.set && (prior_all || prior_way == 2'(w));
+      copy_brick[w]   = copy[w][10:3];
+    end
+  end
 
   // Tag compare over all 20 bits, home lane included
   logic [3:0]         match;

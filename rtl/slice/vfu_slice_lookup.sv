@@ -115,6 +115,8 @@ module vfu_slice_lookup
   logic [BRICK_W-1:0]                 served_brick;
   logic [LANES-1:0][3:0]              view_valid;
   logic [LANES-1:0][3:0][BRICK_W-1:0] view_brick;
+  logic [LANES-1:0][3:0]              view_patched;
+  logic [LANES-1:0][3:0][BRICK_W-1:0] copy_brick;
   logic [LANES-1:0]                   init_accept;
   logic [LANES-1:0]                   hold_valid;
   logic [LANES-1:0][BRICK_W-1:0]      hold_brick;
@@ -172,6 +174,8 @@ module vfu_slice_lookup
       .request_tag      (request_tag[lane]),
       .view_valid       (view_valid[lane]),
       .view_brick       (view_brick[lane]),
+      .view_patched     (view_patched[lane]),
+      .copy_brick       (copy_brick[lane]),
       .request_served   (request_served[lane]),
       .served_brick     (served_brick),
       .init_accept      (init_accept[lane]),
@@ -256,6 +260,8 @@ module vfu_slice_lookup
     .request_tag         (request_tag),
     .view_valid          (view_valid),
     .view_brick          (view_brick),
+    .view_patched        (view_patched),
+    .copy_brick          (copy_brick),
     .request_served      (request_served),
     .served_brick        (served_brick),
     .init_accept         (init_accept),

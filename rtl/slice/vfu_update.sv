@@ -136,6 +136,7 @@ module vfu_update
   logic                     s3_fresh;
   logic [3:0]               s3_coord;
   logic [LOGODDS_W-1:0]     s3_logodds;
+  logic [LOGODDS_W-1:0]     s3_score;
 
   logic                     s4_valid;
   logic [7:0]               s4_brick;
@@ -259,11 +260,18 @@ module vfu_update
     s3_logodds <= updated;
   end
 
+  // The argmax reads its own copy of the scores. Each score feeds fourteen
+  // comparators, which would otherwise also load the copy that returns to
+  // stages 1 and 2.
+  always_ff @(posedge clk) begin
+    s3_score <= updated;
+  end
+
   logic [3:0] label;
   logic [7:0] value;
 
   vfu_argmax u_argmax (
-    .logodds (s3_logodds),
+    .logodds (s3_score),
     .label   (label),
     .value   (value)
   );
