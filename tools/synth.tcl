@@ -72,6 +72,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
 
+# Clock gates and kept registers need their hints in the equivalence check
+write_hints $out/hints
+
 write_netlist -noattr $out/1_synth.v
 report_results                > $out/1_synth.results.rpt
 report_cell_usage -flat       > $out/1_synth.cells.rpt
