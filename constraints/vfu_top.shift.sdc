@@ -57,8 +57,6 @@ set core   [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # The tester drives and samples every port at a fifth of the shift period.
-# The resets are plain inputs here, since scan mode bypasses the
-# synchronizers.
 set tester [expr {0.2 * $shift_period}]
 
 # Chains 38 and 39 run on hclk, all others on clk.
@@ -70,11 +68,11 @@ set core_scan_in  [lmap chain $core_chains { string cat "scan_in\[$chain\]" }]
 set core_scan_out [lmap chain $core_chains { string cat "scan_out\[$chain\]" }]
 
 set core_inputs [get_ports [concat {pix_tdata* pix_tvalid pix_tlast pix_tuser res_tready \
-                                    evict_ready rst_n} $core_scan_in]]
+                                    evict_ready} $core_scan_in]]
 set core_outputs [get_ports [concat {pix_tready res_tdata* res_tvalid res_tlast res_tuser \
                                      evict_data* evict_valid evict_last} $core_scan_out]]
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* \
-                              ahb_hwdata* ahb_hready hresetn scan_in[38] scan_in[39]}]
+                              ahb_hwdata* ahb_hready scan_in[38] scan_in[39]}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp scan_out[38] scan_out[39]}]
 
 set_input_delay  {*}$core   -max $tester $core_inputs
@@ -97,3 +95,14 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]  -to [ge
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# ===========================================================================
+# Resets
+# ===========================================================================
+
+# Scan mode bypasses the synchronizers, and the tester changes rst_n and
+# hresetn only between patterns, never next to a shift edge. They are
+# bounded to a fifth of the shift period like the other tester inputs, and
+# hold does not apply.
+set_max_delay $tester -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]

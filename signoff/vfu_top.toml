@@ -72,3 +72,32 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
+
+# ===========================================================================
+# Clock crossings
+# ===========================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func"]
+reason = "each reset asserts asynchronously and releases through its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regfile.u_snapshot_send.request", "u_regfile.u_status_request.request",
+          "u_snapshot_receive.acknowledge", "u_snapshot_receive.core_request",
+          "u_status_reply.acknowledge"]
+reason = "request and acknowledge levels of the snapshot and status handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.u_snapshot_send.hold_free_step", "u_regfile.u_snapshot_send.hold_free_class",
+          "u_regfile.u_snapshot_send.hold_clamp_low", "u_regfile.u_snapshot_send.hold_clamp_high",
+          "u_regfile.u_snapshot_send.hold_carve_n", "u_regfile.u_snapshot_send.hold_flush"]
+reason = "the configuration snapshot is held in hclk registers until the acknowledge returns, and clk loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.u_status_request.index", "u_status_reply.value"]
+reason = "the status index is held until the acknowledge returns, and the reply value is held until the next request, each loaded only on the synchronized handshake"

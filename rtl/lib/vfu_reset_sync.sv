@@ -3,6 +3,10 @@
 // Reset synchronizer with scan bypass
 // ---------------------------------------------------------------------------
 
+// The module keeps its border in synthesis, so the scan bypass stays one
+// multiplexer that case analysis can hold, and the raw reset reaches nothing
+// but the first flops.
+(* keep_hierarchy *)
 module vfu_reset_sync (
   input  logic clk,
   input  logic reset_n,
