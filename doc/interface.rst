@@ -315,6 +315,11 @@ EVICTIONS  eighth beat of an evicted brick transferred
 STALLS     ``clk`` cycle with ``pix_tvalid`` = 1 and ``pix_tready`` = 0
 ========== ==================================================================
 
+The eviction event crosses the die from the eviction port to the counters,
+so EVICTIONS counts a brick at the sixth ``clk`` edge after the transfer of
+its eighth beat. A read can therefore miss bricks transferred up to six
+cycles before the count that section 3.3 gives.
+
 5. Requests that meet
 =====================
 

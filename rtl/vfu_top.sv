@@ -433,7 +433,9 @@ module vfu_top
   alloc_fields_t                       alloc_fields_east;
   logic [LINK_STAGES:0]                ready_link;
   logic                                rob_ready_east;
-  logic [LINK_STAGES+1:0][RETURN_W-1:0] return_link;
+  logic [LINK_STAGES+1:0][RETURN_W:0]  return_link;
+  logic                                brick_sent;
+  logic                                brick_sent_west;
 
   // With one lane per slice the odd positions are not read
   /* verilator lint_off UNUSEDSIGNAL */
@@ -493,9 +495,14 @@ module vfu_top
     end
   end
 
+  // The eviction event rides on the return link to cross the die in its
+  // hops, which delays the EVICTIONS count by four cycles.
+  assign return_link[0][RETURN_W] = brick_sent;
+  assign brick_sent_west          = return_link[LINK_STAGES+1][RETURN_W];
+
   for (genvar stage = 0; stage <= LINK_STAGES; stage++) begin : g_return_pipe
     vfu_flag_relay #(
-      .WIDTH (RETURN_W)
+      .WIDTH (RETURN_W + 1)
     ) u_return_pipe (
       .clk      (clk),
       .reset    (reset_from[LINK_STAGES-stage]),
@@ -507,8 +514,6 @@ module vfu_top
   // -------------------------------------------------------------------------
   // East units
   // -------------------------------------------------------------------------
-
-  logic        brick_sent;
 
   vfu_result_merge #(
     .LINK_STAGES  (2 * LINK_STAGES)
@@ -635,7 +640,7 @@ module vfu_top
     .event_header   (event_header),
     .event_stall    (event_stall),
     .event_outside  (event_outside),
-    .event_eviction (brick_sent),
+    .event_eviction (brick_sent_west),
     .beats          (count_beats),
     .headers        (count_headers),
     .outside        (count_outside),

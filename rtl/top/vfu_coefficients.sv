@@ -81,6 +81,7 @@ module vfu_coefficients (
   logic [1:0] digit;
   logic       build;
   logic       start;
+  logic       multiply_valid;
   logic       post_valid;
   logic [1:0] post_axis;
   logic [1:0] post_step;
@@ -89,7 +90,7 @@ module vfu_coefficients (
   assign step  = count[3:2];
   assign digit = count[1:0];
   assign build = ~parity;
-  assign start = header_valid & header_clear & ~busy & ~ready & ~post_valid;
+  assign start = header_valid & header_clear & ~busy & ~multiply_valid & ~ready & ~post_valid;
 
   // Coefficients of the next frame
   // Only the input register reads a, b and c, so the ray reads its own copy
@@ -148,18 +149,39 @@ module vfu_coefficients (
     endcase
   end
 
+  // Operand registers
+  // The select spans the header fields of the input register, so it is
+  // given a cycle of its own ahead of the multiply.
+  logic signed [15:0] multiplicand_q;
+  logic [3:0]         digit_q;
+  logic               first_q;
+  logic               final_q;
+  logic [1:0]         axis_q;
+  logic [1:0]         step_q;
+
+  always_ff @(posedge clk) begin
+    if (busy) begin
+      multiplicand_q <= multiplicand;
+      digit_q        <= multiplier[4*(3-digit) +: 4];
+      first_q        <= digit == 2'd0;
+      final_q        <= digit == 2'd3;
+      axis_q         <= axis;
+      step_q         <= step;
+    end
+  end
+
   // Digit multiply and accumulate, most significant digit first
   logic signed [4:0]  nibble;
   logic signed [19:0] digit_product;
   logic signed [31:0] accumulator;
   logic signed [31:0] sum;
 
-  assign nibble        = {1'b0, multiplier[4*(3-digit) +: 4]};
-  assign digit_product = 20'(multiplicand) * 20'(nibble);
-  assign sum           = (digit == 2'd0 ? 32'sd0 : accumulator <<< 4) + 32'(digit_product);
+  assign nibble        = {1'b0, digit_q};
+  assign digit_product = 20'(multiplicand_q) * 20'(nibble);
+  assign sum           = (first_q ? 32'sd0 : accumulator <<< 4) + 32'(digit_product);
 
   always_ff @(posedge clk) begin
-    if (busy) begin
+    if (multiply_valid) begin
       accumulator <= sum;
     end
   end
@@ -172,21 +194,23 @@ module vfu_coefficients (
   logic signed [15:0] rotation_z;
 
   always_ff @(posedge clk) begin
-    if (busy & (digit == 2'd3)) begin
+    if (multiply_valid & final_q) begin
       product   <= sum[31:12];
-      post_axis <= axis;
-      post_step <= step;
+      post_axis <= axis_q;
+      post_step <= step_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      busy       <= 1'b0;
-      count      <= 6'd0;
-      post_valid <= 1'b0;
-      ready      <= 1'b0;
+      busy           <= 1'b0;
+      count          <= 6'd0;
+      multiply_valid <= 1'b0;
+      post_valid     <= 1'b0;
+      ready          <= 1'b0;
     end else begin
-      post_valid <= busy & (digit == 2'd3);
+      multiply_valid <= busy;
+      post_valid     <= multiply_valid & final_q;
       if (start) begin
         busy  <= 1'b1;
         count <= 6'd0;

@@ -30,31 +30,116 @@ module vfu_evict_merge (
   output logic         brick_sent
 );
 
+  // -------------------------------------------------------------------------
+  // Row entries
+  // -------------------------------------------------------------------------
+
+  // The slice needs nearly the whole period after its evict_out_ready pin, so
+  // each row's ready comes from a register that drives that pin alone and
+  // depends only on registers of the merge and the row. The merge reads an
+  // equal copy (open), so that the ready register can stand beside the pin.
+  // A row entry takes the beat that arrives in the cycle after the ready
+  // falls. The ready falls one cycle into the reset, because the reset of the
+  // column before arrives from too far away, and a beat taken in that cycle
+  // is lost with the reset.
+  logic         north_open;
+  logic         south_open;
+  logic         north_held;
+  logic [127:0] north_held_data;
+  logic         north_held_last;
+  logic         north_push;
+  logic         north_pop;
+  logic         north_held_next;
+  logic         north_offer;
+  logic [127:0] north_offer_data;
+  logic         north_offer_last;
+
+  logic         south_held;
+  logic [127:0] south_held_data;
+  logic         south_held_last;
+  logic         south_push;
+  logic         south_pop;
+  logic         south_held_next;
+  logic         south_offer;
+  logic [127:0] south_offer_data;
+  logic         south_offer_last;
+
+  assign north_push       = north_valid & north_open;
+  assign north_offer      = north_held | north_push;
+  assign north_offer_data = north_held ? north_held_data : north_data;
+  assign north_offer_last = north_held ? north_held_last : north_last;
+  assign north_held_next  = north_offer & ~north_pop;
+
+  assign south_push       = south_valid & south_open;
+  assign south_offer      = south_held | south_push;
+  assign south_offer_data = south_held ? south_held_data : south_data;
+  assign south_offer_last = south_held ? south_held_last : south_last;
+  assign south_held_next  = south_offer & ~south_pop;
+
+  always_ff @(posedge clk) begin
+    if (reset || reset_next) begin
+      north_held <= 1'b0;
+      south_held <= 1'b0;
+    end else begin
+      north_held <= north_held_next;
+      south_held <= south_held_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (north_push && !north_pop && !north_held) begin
+      north_held_data <= north_data;
+      north_held_last <= north_last;
+    end
+    if (south_push && !south_pop && !south_held) begin
+      south_held_data <= south_data;
+      south_held_last <= south_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      north_ready <= 1'b0;
+      north_open  <= 1'b0;
+      south_ready <= 1'b0;
+      south_open  <= 1'b0;
+    end else begin
+      north_ready <= ~north_held_next;
+      north_open  <= ~north_held_next;
+      south_ready <= ~south_held_next;
+      south_open  <= ~south_held_next;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Row selection
+  // -------------------------------------------------------------------------
+
   logic         select_south;
   logic         in_brick;
-  logic         in_ready;
-  logic         selected_valid;
-  logic         other_valid;
+  logic         take;
+  logic         accept;
+  logic         selected_offer;
+  logic         other_offer;
   logic [127:0] selected_data;
   logic         selected_last;
-  logic         accept;
 
   logic         out_valid;
   logic         skid_valid;
   logic [127:0] skid_data;
   logic         skid_last;
 
-  // Row selection
-  assign selected_valid = select_south ? south_valid : north_valid;
-  assign other_valid    = select_south ? north_valid : south_valid;
-  assign selected_data  = select_south ? south_data : north_data;
-  assign selected_last  = select_south ? south_last : north_last;
+  // The output takes a beat whenever its skid entry is free. The pops are
+  // formed per row, so that neither row's ready waits on the other row.
+  assign take      = ~skid_valid;
+  assign north_pop = take & ~select_south & north_offer;
+  assign south_pop = take & select_south & south_offer;
+  assign accept    = north_pop | south_pop;
 
-  // The rows see a ready that depends on flops alone
-  assign in_ready    = ~reset & ~reset_next & ~skid_valid;
-  assign north_ready = in_ready & ~select_south;
-  assign south_ready = in_ready & select_south;
-  assign accept      = in_ready & selected_valid;
+  assign selected_offer = select_south ? south_offer : north_offer;
+  assign other_offer    = select_south ? north_offer : south_offer;
+  assign selected_data  = select_south ? south_offer_data : north_offer_data;
+  assign selected_last  = select_south ? south_offer_last : north_offer_last;
 
   // A row keeps the stream until its brick ends. At a brick end the other
   // row takes over if it waits, and an idle stream turns to whichever row
@@ -66,12 +151,16 @@ module vfu_evict_merge (
     end else begin
       if (accept)
         in_brick <= ~selected_last;
-      if (accept && selected_last && other_valid)
+      if (accept && selected_last && other_offer)
         select_south <= ~select_south;
-      else if (!in_brick && !selected_valid && other_valid)
+      else if (!in_brick && !selected_offer && other_offer)
         select_south <= ~select_south;
     end
   end
+
+  // -------------------------------------------------------------------------
+  // Output register
+  // -------------------------------------------------------------------------
 
   // Output register with skid entry. It empties one cycle ahead of the
   // reset, so that evict_valid is low in every cycle of the reset and still
