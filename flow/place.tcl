@@ -14,6 +14,14 @@ set_routing_layers -signal $routing_layers
 # Same bars as synthesis, so repair adds no cell without a scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICGx*DC_* DHL* DLL*}
 
+# Repair would merge the reset synchronizers' scan bypass into the gates
+# behind it, where case analysis on scan_mode no longer cuts the raw reset
+# from the logic. Their cells keep the synthesized form.
+set reset_sync_cells [get_cells -quiet *reset_sync/*]
+if {[llength $reset_sync_cells]} {
+  set_dont_touch $reset_sync_cells
+}
+
 # ===========================================================================
 # Port buffers
 # ===========================================================================
