@@ -3,7 +3,7 @@
 # Sign-off configuration of the slice partition
 # ---------------------------------------------------------------------------
 
-include = "signoff/vfu_slice.limits.toml"
+include = ["signoff/vfu_slice.limits.toml", "signoff/coverage.toml"]
 design  = "designs/vfu_slice.json"
 
 [files]

@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ---------------------------------------------------------------------------
 
-include = "signoff/vfu_top.limits.toml"
+include = ["signoff/vfu_top.limits.toml", "signoff/coverage.toml"]
 design  = "design.json"
 
 [files]

@@ -123,6 +123,7 @@ module vfu_tb;
     bit         last;
     bit         probe;
     bit [1:0]   mark;
+    bit [3:0]   pause;
   } beat_t;
 
   fusion_model  model;
@@ -388,6 +389,10 @@ module vfu_tb;
     bit start;
     if (offering)
       return;
+    if (source_queue.size() != 0 && source_queue[0].pause != 0) begin
+      source_queue[0].pause--;
+      return;
+    end
     start = source_queue.size() != 0 && !(source_queue[0].user && headers_held) &&
             !dice.chance(source_gap);
     if (start) begin
@@ -624,13 +629,15 @@ module vfu_tb;
   // Traffic helpers
   // =========================================================================
 
-  function automatic void queue_beat(bit [319:0] data, bit user, bit last, bit probe = 0, bit [1:0] mark = 0);
+  function automatic void queue_beat(bit [319:0] data, bit user, bit last, bit probe = 0, bit [1:0] mark = 0,
+                                    bit [3:0] pause = 0);
     beat_t beat;
     beat.data = data;
     beat.user = user;
     beat.last = last;
     beat.probe = probe;
     beat.mark = mark;
+    beat.pause = pause;
     source_queue.push_back(beat);
   endfunction
 
@@ -862,12 +869,12 @@ module vfu_tb;
   // Traffic sent twice: first to allocate its bricks, whose initialization
   // words can close a bank (a stall event that the ports do not show), then
   // with every beat held to the bound.
-  task automatic latency_phase(bit [319:0] beats[$], int gap, string name);
+  task automatic latency_phase(bit [319:0] beats[$], int gap, string name, bit [3:0] pauses[$]);
     for (int pass = 0; pass < 2; pass++) begin
       latency_enforced = pass == 1;
       source_gap = gap;
       foreach (beats[i])
-        queue_beat(beats[i], 1'b0, 1'b0);
+        queue_beat(beats[i], 1'b0, 1'b0, 1'b0, 2'd0, i < pauses.size() ? pauses[i] : 4'd0);
       await_results();
       repeat (64)
         @(posedge clk);
@@ -877,9 +884,73 @@ module vfu_tb;
     $display("latency: %s, largest so far %0d cycles over %0d unstalled beats", name, latency_largest, latency_beats);
   endtask
 
+  function automatic int queue_of(bit [32:0] key);
+    bit [29:0] brick = brick_of(key);
+    return vfu_pkg::LANES * slice_of(brick) + (vfu_pkg::LANES == 2 ? lane_of(brick) : 0);
+  endfunction
+
+  // Beat whose carve samples give one lane queue exactly four updates, and
+  // no queue more, while both hits fall beyond the top of the window
+  function automatic bit sample_beat(camera view, int queue, output bit [319:0] data, inout int attempts);
+    while (attempts < 400000) begin
+      bit [159:0] pixel[2];
+      bit [32:0]  keys[$];
+      int         load[16];
+      bit         landed = 0;
+      bit         fits = 1;
+      int         u = dice.between(600, 936);
+      int         v = dice.between(600, 936);
+      int         depth = dice.between(112 * 256, 116 * 256);
+      attempts++;
+      for (int p = 0; p < 2; p++) begin
+        int evidence[CLASSES];
+        pixel_path path;
+        random_evidence(evidence);
+        pixel[p] = pixel_bits(evidence, depth + dice.between(-64, 64), u + dice.between(-6, 6), v + dice.between(-6, 6));
+        path = view.geometry.lift(pixel[p][147:136], pixel[p][159:148], pixel[p][135:120], 7);
+        landed |= path.hit_inside;
+        foreach (path.samples[k])
+          keys.push_back(path.samples[k]);
+      end
+      if (landed)
+        continue;
+      keys = keys.unique();
+      foreach (load[i])
+        load[i] = 0;
+      foreach (keys[k])
+        load[queue_of(keys[k])]++;
+      foreach (load[i])
+        if (load[i] > 4)
+          fits = 0;
+      if (fits && load[queue] == 4) begin
+        data = {pixel[1], pixel[0]};
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Pixel too close for carve samples whose hit lies in a given lane queue
+  function automatic bit [159:0] near_hit(camera view, int queue, inout int attempts);
+    while (attempts < 400000) begin
+      int evidence[CLASSES];
+      bit [159:0] pixel;
+      pixel_path path;
+      attempts++;
+      random_evidence(evidence);
+      pixel = pixel_bits(evidence, dice.between(256, 511), dice.between(0, 1535), dice.between(0, 1535));
+      path = view.geometry.lift(pixel[147:136], pixel[159:148], pixel[135:120], 7);
+      if (path.hit_inside && path.samples.size() == 0 && queue_of(path.hit_key) == queue)
+        return pixel;
+    end
+    fail($sformatf("bench found no near hit for lane queue %0d", queue));
+    return '0;
+  endfunction
+
   task automatic run_latency();
     camera      view = directed_view(1600.0, 1488.0, 36.0);
     bit [319:0] beats[$];
+    bit [3:0]   none[$];
     int         runs = 12;
     bit [159:0] idle = pixel_bits('{default: 0}, 0, 0, 0);
 
@@ -892,7 +963,7 @@ module vfu_tb;
       beats.push_back({aimed_random(view, latency_brick(i + 3, 50), 6), aimed_random(view, latency_brick(i, 50), 5)});
     latency_largest = 0;
     latency_beats = 0;
-    latency_phase(beats, 60, "sparse beats");
+    latency_phase(beats, 60, "sparse beats", none);
 
     // hit and carve sample of both pixels in one lane, beat after beat
     beats.delete();
@@ -903,14 +974,42 @@ module vfu_tb;
       for (int gap = 0; gap < 24; gap++)
         beats.push_back({idle, idle});
     end
-    latency_phase(beats, 0, "hit and sample in one lane");
+    latency_phase(beats, 0, "hit and sample in one lane", none);
 
     // dense traffic spread over the slices
     beats.delete();
     for (int i = 0; i < 160; i++)
       beats.push_back({aimed_random(view, latency_brick(i + 1, 52), 4 + (i + 1) % 4),
                        aimed_random(view, latency_brick(i, 51), 4 + i % 4)});
-    latency_phase(beats, 0, "dense beats");
+    latency_phase(beats, 0, "dense beats", none);
+
+    // A hit behind three beats of carve samples in its lane, one idle cycle
+    // later, must still count the samples ahead of it.
+    begin
+      camera      high = directed_view(1600.0, 1488.0, 400.0);
+      bit [3:0]   pauses[$];
+      bit [319:0] data;
+      int         attempts = 0;
+      configure(carve_value(7, 0, 8), CLAMP_DEFAULT);
+      queue_header(high, 2);
+      await_results();
+      beats.delete();
+      for (int q = 0; q < vfu_pkg::SLICES * vfu_pkg::LANES; q++) begin
+        for (int a = 0; a < 3; a++) begin
+          if (!sample_beat(high, q, data, attempts))
+            fail($sformatf("bench found no beat of four carve samples for lane queue %0d", q));
+          beats.push_back(data);
+          pauses.push_back(4'd0);
+        end
+        beats.push_back({idle, near_hit(high, q, attempts)});
+        pauses.push_back(4'd1);
+        for (int gap = 0; gap < 24; gap++) begin
+          beats.push_back({idle, idle});
+          pauses.push_back(4'd0);
+        end
+      end
+      latency_phase(beats, 0, "hit behind samples after an idle cycle", pauses);
+    end
 
     if (latency_beats < 100)
       fail($sformatf("only %0d beats met no stall, too few to judge the latency", latency_beats));
@@ -1075,6 +1174,21 @@ module vfu_tb;
       queue_pixels(aimed_random(view, crowd[index], 1), aimed_random(view, crowd[index + 1], 2));
     await_results();
     flush();
+
+    // Two bricks in most sets of every slice take every brick number in
+    // use at the flush, and each key must then allocate again.
+    $display("table: every brick number through a flush");
+    crowd.delete();
+    for (int index = 0; index < 240; index++)
+      for (int slice = 0; slice < 8; slice++)
+        crowd.push_back(brick_in(slice, index % 2, index / 2, 750, 750, 50));
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < crowd.size(); index += 2)
+        queue_pixels(aimed_random(view, crowd[index], (index + round) % 8),
+                     aimed_random(view, crowd[index + 1], (index + 5) % 8));
+      await_results();
+      flush();
+    end
 
     $display("table: updates right after a core reset");
     pulse_core_reset(CORE_RESET_CYCLES + 4);
@@ -1392,6 +1506,50 @@ module vfu_tb;
         evict_ready_percent = 100;
       end
     join
+
+    // Every lane waits on its flush, so the queue credits alone must stop the
+    // pixel input. A second marker then meets full lane queues.
+    $display("backpressure: traffic behind a flush that evictions hold");
+    view.place(1060.0, 1050.0, 65.0);
+    view.look(0.9, 0.3);
+    queue_header(view, 6);
+    queue_random_pixels(view, 150, 256, 40 * 256, 32, 16);
+    await_results();
+    evict_stop = 1;
+    flush(0);
+    queue_random_pixels(view, 200, 256, 40 * 256, 32, 16);
+    repeat (1500)
+      @(posedge clk);
+    if (source_queue.size() == 0)
+      fail("the pixel input took every beat while a flush waited on held evictions");
+    register_write(CTRL, 32'h2);
+    await_transfer();
+    repeat (300)
+      @(posedge clk);
+    evict_stop = 0;
+    await_results(60000);
+
+    // Only one slice holds bricks at the marker, so its lane queue alone
+    // waits, and its own credits must stop the pixel input.
+    $display("backpressure: one slice behind a held flush");
+    flush();
+    for (int slice = 0; slice < vfu_pkg::SLICES; slice++) begin
+      camera aim_view = directed_view(1600.0, 1488.0, 36.0);
+      queue_header(aim_view, 40 + slice);
+      for (int index = 0; index < 8; index += 2)
+        queue_pixels(aimed_random(aim_view, brick_in(slice, 0, 40 + index, 750, 750, 50), index),
+                     aimed_random(aim_view, brick_in(slice, 0, 41 + index, 750, 750, 50), index));
+      await_results();
+      evict_stop = 1;
+      flush(0);
+      queue_header(view, 50 + slice);
+      queue_random_pixels(view, 60, 256, 40 * 256, 32, 16);
+      repeat (600)
+        @(posedge clk);
+      evict_stop = 0;
+      await_results(60000);
+      flush();
+    end
 
     $display("backpressure: random ready on both streams");
     result_ready_percent = 50;
