@@ -3,9 +3,6 @@
 // Reset synchronizer with scan bypass
 // ---------------------------------------------------------------------------
 
-// The module keeps its border in synthesis, so the scan bypass stays one
-// multiplexer that case analysis can hold, and the raw reset reaches nothing
-// but the first flops.
 (* keep_hierarchy *)
 module vfu_reset_sync (
   input  logic clk,
@@ -16,6 +13,12 @@ module vfu_reset_sync (
 
   logic [1:0] release_stage;
   logic [1:0] reset_stage;
+
+  // Kept apart so that synthesis cannot fold the pin into a consensus term,
+  // which would let the raw reset through while case analysis holds
+  // scan_mode low
+  (* keep *) logic pin_reset;
+  (* keep *) logic held_reset;
 
   // Asynchronous assertion
   always_ff @(posedge clk or negedge reset_n) begin
@@ -32,6 +35,8 @@ module vfu_reset_sync (
   end
 
   // The tester controls the reset from the pin in scan mode
-  assign reset = scan_mode ? ~reset_n : reset_stage[1];
+  assign pin_reset  = scan_mode & ~reset_n;
+  assign held_reset = ~scan_mode & reset_stage[1];
+  assign reset      = pin_reset | held_reset;
 
 endmodule
