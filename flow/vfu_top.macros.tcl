@@ -32,7 +32,9 @@ foreach name $slices index {0 1 2 3 4 5 6 7} {
 
 # The channels hold clock buffers, repeaters and port buffers only. Soft
 # blockages keep the global placer's functional logic out and still let
-# repair put buffers there.
+# repair put buffers there. The relay stages of the cross-die links are
+# repeaters too, so a window of the central channel at each crossing stays
+# open for them.
 proc channel_blockage {block dbu x1 y1 x2 y2} {
   set blockage [odb::dbBlockage_create $block \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
@@ -40,12 +42,21 @@ proc channel_blockage {block dbu x1 y1 x2 y2} {
   $blockage setSoft
 }
 
-set row_low  $core_margin
-set row_high [expr {$core_margin + 2 * $slice_height + $channel_y}]
+set row_low     $core_margin
+set row_high    [expr {$core_margin + 2 * $slice_height + $channel_y}]
+set central_low [expr {$core_margin + $slice_height}]
+set central_top [expr {$central_low + $channel_y}]
+set central_end [expr {$west_width + 4 * $slice_width + 3 * $channel_x}]
+
+set from $west_width
 for {set column 1} {$column < 4} {incr column} {
   set x2 [expr {$west_width + $column * ($slice_width + $channel_x)}]
-  channel_blockage $block $dbu [expr {$x2 - $channel_x}] $row_low $x2 $row_high
+  set x1 [expr {$x2 - $channel_x}]
+  channel_blockage $block $dbu $x1 $row_low     $x2 $central_low
+  channel_blockage $block $dbu $x1 $central_top $x2 $row_high
+
+  set crossing [expr {$x2 - $channel_x / 2.0}]
+  channel_blockage $block $dbu $from $central_low [expr {$crossing - $relay_window / 2.0}] $central_top
+  set from [expr {$crossing + $relay_window / 2.0}]
 }
-set y1 [expr {$core_margin + $slice_height}]
-channel_blockage $block $dbu $west_width $y1 [expr {$west_width + 4 * $slice_width + 3 * $channel_x}] \
-  [expr {$y1 + $channel_y}]
+channel_blockage $block $dbu $from $central_low $central_end $central_top

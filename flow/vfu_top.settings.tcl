@@ -30,6 +30,20 @@ set west_width     [expr {$die_width - $east_width - 4 * $slice_width - 3 * $cha
 
 set macro_halo     1.0
 
+# Length of the central channel kept open at each crossing for the relay
+# stages of the cross-die links
+set relay_window   60.0
+
+# Width of the strip along the east and north edges kept free of the east
+# fence for port buffers
+set port_strip     3.0
+
+# Width of the strips beside the record pins of u_slice0 and u_slice4 that
+# hold dispatch's record registers, and side of the boxes that hold merge
+# registers beside the slice pins they drive
+set record_strip   8.0
+set pin_box        5.0
+
 # West, east and south pins stay below this share of the die height, clear
 # of the strip that the north neighbour takes later.
 set pin_ceiling    0.88
@@ -67,5 +81,5 @@ set scan_exit       west
 # Placement
 # ===========================================================================
 
-set place_density   0.70
+set place_density   0.80
 set routing_layers  M2-M7
