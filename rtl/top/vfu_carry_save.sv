@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // vfu_carry_save.sv
-// Carry-save reduction of many operands to a few
+// Carry-save reduction of many operands, optional final sum
 // ---------------------------------------------------------------------------
 
 module vfu_carry_save #(
@@ -11,6 +11,9 @@ module vfu_carry_save #(
   input  logic [COUNT-1:0][WIDTH-1:0]  operand,
   output logic [RESULT-1:0][WIDTH-1:0] result
 );
+
+  // A result of one row is the sum of the last two rows of the tree.
+  localparam int ROWS_LEFT = RESULT == 1 ? 2 : RESULT;
 
   // Rows left after each level of 3:2 counters
   function automatic int reduce(input int rows);
@@ -30,7 +33,7 @@ module vfu_carry_save #(
     int levels;
     levels = 0;
     for (int l = 0; l < 32; l++) begin
-      if (rows > RESULT) begin
+      if (rows > ROWS_LEFT) begin
         rows   = reduce(rows);
         levels = levels + 1;
       end
@@ -69,8 +72,51 @@ module vfu_carry_save #(
     end
   end
 
-  // Reduction stops at the first level with RESULT rows or fewer. RESULT must
-  // be a row count on the way down from COUNT, or the widths will not match.
-  assign result = g_level[LEVELS].row;
+  // Reduction stops at the first level with ROWS_LEFT rows or fewer, which
+  // must be a row count on the way down from COUNT, or the widths will not
+  // match.
+  if (RESULT > 1) begin : g_rows
+    assign result = g_level[LEVELS].row;
+  end else begin : g_sum
+    // Parallel prefix carries
+    // The sum is written out as a Kogge-Stone tree so that synthesis keeps
+    // a logarithmic carry path, where it would otherwise choose a slower
+    // adder for an estimate of the clock that placement does not hold.
+    localparam int STAGES = $clog2(WIDTH);
+
+    logic [WIDTH-1:0]             x;
+    logic [WIDTH-1:0]             y;
+    logic [STAGES:0][WIDTH-1:0]   carry_generate;
+    logic [STAGES-1:0][WIDTH-1:0] carry_propagate;
+    logic [WIDTH-1:0]             carry;
+
+    assign x = g_level[LEVELS].row[0];
+    assign y = g_level[LEVELS].row[1];
+
+    assign carry_generate[0]  = x & y;
+    assign carry_propagate[0] = x ^ y;
+
+    for (genvar s = 1; s <= STAGES; s++) begin : g_stage
+      localparam int SPAN = 1 << (s - 1);
+
+      assign carry_generate[s][SPAN-1:0] = carry_generate[s-1][SPAN-1:0];
+
+      for (genvar j = SPAN; j < WIDTH; j++) begin : g_bit
+        assign carry_generate[s][j] = carry_generate[s-1][j] | (carry_propagate[s-1][j] & carry_generate[s-1][j-SPAN]);
+      end
+
+      // The last stage needs no propagate terms.
+      if (s < STAGES) begin : g_propagate
+        assign carry_propagate[s][SPAN-1:0] = carry_propagate[s-1][SPAN-1:0];
+
+        for (genvar j = SPAN; j < WIDTH; j++) begin : g_bit
+          assign carry_propagate[s][j] = carry_propagate[s-1][j] & carry_propagate[s-1][j-SPAN];
+        end
+      end
+    end
+
+    assign carry     = {carry_generate[STAGES][WIDTH-2:0], 1'b0};
+    assign result[0] = carry_propagate[0] ^ carry;
+  end
 
 endmodule

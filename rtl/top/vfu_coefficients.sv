@@ -36,6 +36,12 @@ module vfu_coefficients (
   output logic [2:0][15:0]      coef_a,
   output logic [2:0][15:0]      coef_b,
   output logic [2:0][15:0]      coef_c,
+  output logic [2:0][18:0]      coef_a3,
+  output logic [2:0][18:0]      coef_a5,
+  output logic [2:0][18:0]      coef_a7,
+  output logic [2:0][18:0]      coef_b3,
+  output logic [2:0][18:0]      coef_b5,
+  output logic [2:0][18:0]      coef_b7,
 
   // Two sets, indexed by frame parity
   output logic [1:0][2:0][23:0] translation,
@@ -246,6 +252,36 @@ module vfu_coefficients (
     end
   end
 
+  // Odd multiples of a and b for the ray's digit select
+  logic [2:0][18:0] next_a3;
+  logic [2:0][18:0] next_a5;
+  logic [2:0][18:0] next_a7;
+  logic [2:0][18:0] next_b3;
+  logic [2:0][18:0] next_b5;
+  logic [2:0][18:0] next_b7;
+
+  for (genvar i = 0; i < 3; i++) begin : g_multiple
+    logic signed [18:0]    a;
+    logic signed [18:0]    b;
+    logic [5:0][2:0][18:0] terms;
+
+    assign a        = 19'($signed(next_a[i]));
+    assign b        = 19'($signed(next_b[i]));
+    assign terms[0] = {a, a <<< 1, 19'd0};
+    assign terms[1] = {a, a <<< 2, 19'd0};
+    assign terms[2] = {a <<< 3, ~a, 19'd1};
+    assign terms[3] = {b, b <<< 1, 19'd0};
+    assign terms[4] = {b, b <<< 2, 19'd0};
+    assign terms[5] = {b <<< 3, ~b, 19'd1};
+
+    vfu_carry_save #(.COUNT(3), .WIDTH(19), .RESULT(1)) u_a3 (.operand(terms[0]), .result(next_a3[i]));
+    vfu_carry_save #(.COUNT(3), .WIDTH(19), .RESULT(1)) u_a5 (.operand(terms[1]), .result(next_a5[i]));
+    vfu_carry_save #(.COUNT(3), .WIDTH(19), .RESULT(1)) u_a7 (.operand(terms[2]), .result(next_a7[i]));
+    vfu_carry_save #(.COUNT(3), .WIDTH(19), .RESULT(1)) u_b3 (.operand(terms[3]), .result(next_b3[i]));
+    vfu_carry_save #(.COUNT(3), .WIDTH(19), .RESULT(1)) u_b5 (.operand(terms[4]), .result(next_b5[i]));
+    vfu_carry_save #(.COUNT(3), .WIDTH(19), .RESULT(1)) u_b7 (.operand(terms[5]), .result(next_b7[i]));
+  end
+
   // Apply the header
   // Translation and configuration sets alternate by frame parity. A new set
   // is started only when no older header is still in the lift pipeline, so
@@ -255,6 +291,12 @@ module vfu_coefficients (
       coef_a             <= next_a;
       coef_b             <= next_b;
       coef_c             <= next_c;
+      coef_a3            <= next_a3;
+      coef_a5            <= next_a5;
+      coef_a7            <= next_a7;
+      coef_b3            <= next_b3;
+      coef_b5            <= next_b5;
+      coef_b7            <= next_b7;
       translation[build] <= header[215:144];
       carve_n[build]     <= snap_carve_n;
       free_class[build]  <= snap_free_class;

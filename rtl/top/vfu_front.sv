@@ -105,6 +105,12 @@ module vfu_front (
   logic [2:0][15:0]      coef_a;
   logic [2:0][15:0]      coef_b;
   logic [2:0][15:0]      coef_c;
+  logic [2:0][18:0]      coef_a3;
+  logic [2:0][18:0]      coef_a5;
+  logic [2:0][18:0]      coef_a7;
+  logic [2:0][18:0]      coef_b3;
+  logic [2:0][18:0]      coef_b5;
+  logic [2:0][18:0]      coef_b7;
   logic [1:0][2:0][23:0] translation;
   logic [1:0][2:0]       carve_n;
   logic [1:0][3:0]       free_class;
@@ -132,6 +138,12 @@ module vfu_front (
     .coef_a          (coef_a),
     .coef_b          (coef_b),
     .coef_c          (coef_c),
+    .coef_a3         (coef_a3),
+    .coef_a5         (coef_a5),
+    .coef_a7         (coef_a7),
+    .coef_b3         (coef_b3),
+    .coef_b5         (coef_b5),
+    .coef_b7         (coef_b7),
     .translation     (translation),
     .carve_n         (carve_n),
     .free_class      (free_class),
@@ -200,6 +212,12 @@ module vfu_front (
       .coef_a      (coef_a),
       .coef_b      (coef_b),
       .coef_c      (coef_c),
+      .coef_a3     (coef_a3),
+      .coef_a5     (coef_a5),
+      .coef_a7     (coef_a7),
+      .coef_b3     (coef_b3),
+      .coef_b5     (coef_b5),
+      .coef_b7     (coef_b7),
       .translation (translation[stage_parity[3]]),
       .point       (point),
       .ray         (ray),

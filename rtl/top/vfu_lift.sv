@@ -14,6 +14,12 @@ module vfu_lift (
   input  logic [2:0][15:0] coef_a,
   input  logic [2:0][15:0] coef_b,
   input  logic [2:0][15:0] coef_c,
+  input  logic [2:0][18:0] coef_a3,
+  input  logic [2:0][18:0] coef_a5,
+  input  logic [2:0][18:0] coef_a7,
+  input  logic [2:0][18:0] coef_b3,
+  input  logic [2:0][18:0] coef_b5,
+  input  logic [2:0][18:0] coef_b7,
 
   // Translation of the beat in the first hit-point cycle
   input  logic [2:0][23:0] translation,
@@ -38,45 +44,125 @@ module vfu_lift (
     .coef_a  (coef_a),
     .coef_b  (coef_b),
     .coef_c  (coef_c),
+    .coef_a3 (coef_a3),
+    .coef_a5 (coef_a5),
+    .coef_a7 (coef_a7),
+    .coef_b3 (coef_b3),
+    .coef_b5 (coef_b5),
+    .coef_b7 (coef_b7),
     .ray     (ray_direction)
   );
 
-  // Depth alongside the ray
-  logic [15:0] depth_ray_a;
-  logic [15:0] depth_ray_b;
-  logic [15:0] depth_hit_a;
+  // Depth alongside the ray, with its odd multiples for the hit point
+  logic [15:0]           depth_ray_a;
+  logic [15:0]           depth_ray_b;
+  logic [15:0]           depth_hit_a;
+  logic [8:1][19:0]      depth_multiple;
+  logic [19:0]           depth_times_3;
+  logic [19:0]           depth_times_5;
+  logic [19:0]           depth_times_7;
+  logic [2:0][2:0][19:0] depth_terms;
+  logic [2:0][19:0]      depth_sums;
+
+  assign depth_terms[0] = {20'(depth_ray_a), 20'(depth_ray_a) << 1, 20'd0};
+  assign depth_terms[1] = {20'(depth_ray_a), 20'(depth_ray_a) << 2, 20'd0};
+  assign depth_terms[2] = {20'(depth_ray_a) << 3, ~20'(depth_ray_a), 20'd1};
+
+  for (genvar j = 0; j < 3; j++) begin : g_depth_multiple
+    vfu_carry_save #(
+      .COUNT  (3),
+      .WIDTH  (20),
+      .RESULT (1)
+    ) u_sum (
+      .operand (depth_terms[j]),
+      .result  (depth_sums[j])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      depth_ray_a <= depth;
-      depth_ray_b <= depth_ray_a;
-      depth_hit_a <= depth_ray_b;
-      depth_out   <= depth_hit_a;
+      depth_ray_a   <= depth;
+      depth_ray_b   <= depth_ray_a;
+      depth_times_3 <= depth_sums[0];
+      depth_times_5 <= depth_sums[1];
+      depth_times_7 <= depth_sums[2];
+      depth_hit_a   <= depth_ray_b;
+      depth_out     <= depth_hit_a;
     end
   end
 
+  assign depth_multiple[1] = 20'(depth_ray_b);
+  assign depth_multiple[2] = 20'(depth_ray_b) << 1;
+  assign depth_multiple[3] = depth_times_3;
+  assign depth_multiple[4] = 20'(depth_ray_b) << 2;
+  assign depth_multiple[5] = depth_times_5;
+  assign depth_multiple[6] = depth_times_3 << 1;
+  assign depth_multiple[7] = depth_times_7;
+  assign depth_multiple[8] = 20'(depth_ray_b) << 3;
+
   for (genvar i = 0; i < 3; i++) begin : g_axis
-    logic [16:0][36:0]  operand;
-    logic [3:0][36:0]   partial;
-    logic [3:0][36:0]   partial_q;
-    logic [1:0][36:0]   final_rows;
+    logic [3:0][8:1]    magnitude;
+    logic [3:0]         negative;
+    logic [4:0][36:0]   operand;
+    logic [2:0][36:0]   partial;
+    logic [2:0][36:0]   partial_q;
     logic signed [36:0] total;
     logic signed [15:0] direction_q;
     logic signed [17:0] times_3;
     logic signed [18:0] times_5;
     logic signed [18:0] times_7;
 
-    // Hit point, first cycle: depth times ray plus translation * 2048
-    for (genvar j = 0; j < 16; j++) begin : g_bit
-      assign operand[j] = depth_ray_b[j] ? 37'($signed(ray_direction[i])) << j : 37'd0;
-    end
-    assign operand[16] = 37'($signed(translation[i])) << 11;
+    // Radix-16 digits of the ray
+    // Each digit, from -8 to 8, selects a multiple of the depth, so the
+    // product takes four rows. A negative digit takes the complement of its
+    // multiple, and the missing one is added at the digit's weight in a row
+    // whose low bits are free. The last digit's row is complemented at full
+    // width, low bits included, and the translation row carries its one.
+    for (genvar k = 0; k < 4; k++) begin : g_digit
+      logic [4:0]  window;
+      logic [3:0]  folded;
+      logic [19:0] chosen;
+      logic [36:0] low;
 
-    // The register cuts the tree after four of its six counter levels.
+      if (k == 0) begin : g_low
+        assign window = {ray_direction[i][3:0], 1'b0};
+      end else begin : g_high
+        assign window = ray_direction[i][4*k+3 -: 5];
+      end
+
+      assign folded      = window[3:0] ^ {4{window[4]}};
+      assign negative[k] = window[4];
+
+      for (genvar m = 1; m <= 8; m++) begin : g_size
+        assign magnitude[k][m] = folded[0] ? folded[3:1] == 3'(m - 1) : m < 8 && folded[3:1] == 3'(m);
+      end
+
+      always_comb begin
+        chosen = 20'd0;
+        for (int m = 1; m <= 8; m++) begin
+          chosen = chosen | (magnitude[k][m] ? depth_multiple[m] : 20'd0);
+        end
+      end
+
+      if (k == 0) begin : g_first
+        assign low = 37'd0;
+      end else if (k < 3) begin : g_middle
+        assign low = 37'(negative[k-1]) << (4 * (k - 1));
+      end else begin : g_last
+        assign low = 37'({12{negative[k]}});
+      end
+
+      assign operand[k] = (37'($signed(chosen ^ {20{negative[k]}})) << (4 * k)) | low;
+    end
+
+    // Hit point, first cycle: depth times ray plus translation * 2048
+    assign operand[4] = (37'($signed(translation[i])) << 11) | (37'(negative[2]) << 8) | 37'(negative[3]);
+
+    // The register cuts the tree after two of its three counter levels.
     vfu_carry_save #(
-      .COUNT  (17),
+      .COUNT  (5),
       .WIDTH  (37),
-      .RESULT (4)
+      .RESULT (3)
     ) u_tree_first (
       .operand (operand),
       .result  (partial)
@@ -89,17 +175,15 @@ module vfu_lift (
       end
     end
 
-    // Hit point, second cycle: add and scale
+    // Hit point, second cycle: add
     vfu_carry_save #(
-      .COUNT  (4),
+      .COUNT  (3),
       .WIDTH  (37),
-      .RESULT (2)
+      .RESULT (1)
     ) u_tree_second (
       .operand (partial_q),
-      .result  (final_rows)
+      .result  (total)
     );
-
-    assign total = final_rows[0] + final_rows[1];
 
     // Ray multiples for the carve samples, pre-scaled to the bits they use
     assign times_3 = 18'(direction_q) + (18'(direction_q) <<< 1);
