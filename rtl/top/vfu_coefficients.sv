@@ -112,7 +112,6 @@ module vfu_coefficients (
   logic [15:0]        a_entry;
   logic [15:0]        b_entry;
   logic signed [15:0] multiplicand;
-  logic [15:0]        multiplier;
 
   always_comb begin
     case (axis)
@@ -136,23 +135,32 @@ module vfu_coefficients (
 
   always_comb begin
     case (step)
-      2'd0: begin
-        multiplicand = rotation_row[0];
-        multiplier   = focal_x;
-      end
-      2'd1: begin
-        multiplicand = rotation_row[1];
-        multiplier   = focal_y;
-      end
-      2'd2: begin
-        multiplicand = a_entry;
-        multiplier   = center_x;
-      end
-      default: begin
-        multiplicand = b_entry;
-        multiplier   = center_y;
-      end
+      2'd0:    multiplicand = rotation_row[0];
+      2'd1:    multiplicand = rotation_row[1];
+      2'd2:    multiplicand = a_entry;
+      default: multiplicand = b_entry;
     endcase
+  end
+
+  // Multiplier digits
+  // The multiplier of the next step is loaded in the last digit of the
+  // current one and shifted a digit per cycle, so the count selects no
+  // header field on the way to digit_q. Idle, it holds focal_x for step 0.
+  logic [15:0] multiplier;
+
+  always_ff @(posedge clk) begin
+    if (~busy) begin
+      multiplier <= focal_x;
+    end else if (digit == 2'd3) begin
+      case (step)
+        2'd0:    multiplier <= focal_y;
+        2'd1:    multiplier <= center_x;
+        2'd2:    multiplier <= center_y;
+        default: multiplier <= focal_x;
+      endcase
+    end else begin
+      multiplier <= multiplier << 4;
+    end
   end
 
   // Operand registers
@@ -168,7 +176,7 @@ module vfu_coefficients (
   always_ff @(posedge clk) begin
     if (busy) begin
       multiplicand_q <= multiplicand;
-      digit_q        <= multiplier[4*(3-digit) +: 4];
+      digit_q        <= multiplier[15:12];
       first_q        <= digit == 2'd0;
       final_q        <= digit == 2'd3;
       axis_q         <= axis;

@@ -186,9 +186,17 @@ module vfu_lift (
     );
 
     // Ray multiples for the carve samples, pre-scaled to the bits they use
-    assign times_3 = 18'(direction_q) + (18'(direction_q) <<< 1);
-    assign times_5 = 19'(direction_q) + (19'(direction_q) <<< 2);
-    assign times_7 = (19'(direction_q) <<< 3) - 19'(direction_q);
+    logic [1:0][17:0] terms_3;
+    logic [1:0][18:0] terms_5;
+    logic [2:0][18:0] terms_7;
+
+    assign terms_3 = {18'(direction_q), 18'(direction_q) <<< 1};
+    assign terms_5 = {19'(direction_q), 19'(direction_q) <<< 2};
+    assign terms_7 = {19'(direction_q) <<< 3, ~19'(direction_q), 19'd1};
+
+    vfu_carry_save #(.COUNT(2), .WIDTH(18), .RESULT(1)) u_times_3 (.operand(terms_3), .result(times_3));
+    vfu_carry_save #(.COUNT(2), .WIDTH(19), .RESULT(1)) u_times_5 (.operand(terms_5), .result(times_5));
+    vfu_carry_save #(.COUNT(3), .WIDTH(19), .RESULT(1)) u_times_7 (.operand(terms_7), .result(times_7));
 
     always_ff @(posedge clk) begin
       if (advance) begin
