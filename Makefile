@@ -18,6 +18,9 @@ TOP   := $(BUILD)/vfu_top
 
 RTL := $(RTL_LIST) $(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_LIST) 2>/dev/null)
 
+# A stage that fails leaves no result behind, so that make runs it again
+.DELETE_ON_ERROR:
+
 # A stage reruns only when the content of one of its inputs changes. Each
 # stage depends on a file of input checksums that is rewritten only then.
 define checksum
@@ -27,13 +30,71 @@ define checksum
 endef
 
 # Stage scripts run from the repository root, with the level's folder
-stage = LEVEL=$(1) RESULTS=$(BUILD)/$(1) SLICE_LEF=$(SLICE)/vfu_slice.lef SLICE_LIB=$(SLICE)/vfu_slice_slow.lib
+stage = LEVEL=$(1) RESULTS=$(BUILD)/$(1) SLICE_LEF=$(SLICE)/vfu_slice.lef SLICE_LIB=$(SLICE)/vfu_slice_slow.lib \
+        SLICE_LIB_TYPICAL=$(SLICE)/vfu_slice_typical.lib SLICE_LIB_FAST=$(SLICE)/vfu_slice_fast.lib
 
-.PHONY: place slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-views slice-image \
-        top-synth top-floorplan top-pdn top-scan top-place top-image check-floorplan count-vt \
-        slice-early top-early FORCE
+# From the clock tree on, each stage times SS and FF in one session
+back_stage = $(call stage,$(1)) CORNERS="SS FF"
+
+# The top is built on the slice's views from the routed slice. For early work
+# at the top, SLICE_VIEWS_FROM=cts takes them from the slice's clock tree and
+# SLICE_VIEWS_FROM=place from its placement.
+SLICE_VIEWS_FROM ?= final
+
+GDS_MERGE = klayout -zz -r flow/gds.py
+
+.PHONY: place route slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-views slice-image \
+        slice-cts slice-route slice-final slice-gds \
+        top-synth top-floorplan top-pdn top-scan top-place top-image top-cts top-route top-final top-gds \
+        check-floorplan count-vt slice-early top-early FORCE
 
 place: slice-place top-place
+route: slice-route top-route
+
+# ===========================================================================
+# Stages from the clock tree to the GDS
+# ===========================================================================
+
+# Clock tree, global and detailed routing, fill and hand-off views, and the
+# GDS merge of one level: $(1) level, $(2) folder, $(3) views read from the
+# clock tree on, $(4) layouts merged into the GDS.
+define back_end
+$(2)/cts.sum: $(2)/5_place.odb $(3) flow/cts.tcl flow/libs.tcl flow/$(1).settings.tcl \
+              flow/$(1).route_settings.tcl $$(wildcard flow/$(1).*clock.tcl) constraints/$(1).func.sdc FORCE
+	$$(checksum)
+$(2)/6_cts.odb: $(2)/cts.sum
+	$$(call back_stage,$(1)) $$(PNR) flow/cts.tcl > $(2)/6_cts.log 2>&1
+
+$(2)/grt.sum: $(2)/6_cts.odb flow/grt.tcl flow/libs.tcl flow/$(1).settings.tcl flow/$(1).route_settings.tcl \
+              constraints/$(1).func.sdc FORCE
+	$$(checksum)
+$(2)/7_grt.odb: $(2)/grt.sum
+	$$(call back_stage,$(1)) $$(PNR) flow/grt.tcl > $(2)/7_grt.log 2>&1
+
+$(2)/drt.sum: $(2)/7_grt.odb flow/drt.tcl flow/libs.tcl flow/$(1).settings.tcl flow/$(1).route_settings.tcl \
+              constraints/$(1).func.sdc FORCE
+	$$(checksum)
+$(2)/8_route.odb: $(2)/drt.sum
+	$$(call back_stage,$(1)) $$(PNR) flow/drt.tcl > $(2)/8_route.log 2>&1
+
+$(2)/final.sum: $(2)/8_route.odb flow/final.tcl flow/libs.tcl flow/$(1).settings.tcl constraints/$(1).func.sdc FORCE
+	$$(checksum)
+$(2)/9_final.odb: $(2)/final.sum
+	$$(call back_stage,$(1)) $$(PNR) flow/final.tcl > $(2)/9_final.log 2>&1
+
+$(2)/6_cts.def: $(2)/6_cts.odb
+$(2)/7_grt.def: $(2)/7_grt.odb
+$(2)/8_route.def: $(2)/8_route.odb
+$(2)/9_final.def $(2)/9_final.v $(2)/9_final_SS.spef $(2)/9_final_TT.spef $(2)/9_final_FF.spef: $(2)/9_final.odb
+
+$(2)/gds.sum: $(2)/9_final.def $(4) flow/gds.py FORCE
+	$$(checksum)
+$(2)/$(1).gds: $(2)/gds.sum
+	$$(call stage,$(1)) BLOCK_LAYOUTS="$(4)" $$(GDS_MERGE) > $(2)/gds.log 2>&1
+
+$(2)/6_cts.png $(2)/8_route.png $(2)/9_final.png: $(2)/%.png: $(2)/%.def flow/image.tcl
+	$$(call stage,$(1)) STAGE=$$* QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(2)/$$*.image.log 2>&1
+endef
 
 # ===========================================================================
 # Slice
@@ -43,9 +104,13 @@ slice-synth:     $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-pdn:       $(SLICE)/3_pdn.odb
 slice-scan:      $(SLICE)/4_scan.odb
-slice-place:     $(SLICE)/5_place.odb slice-views slice-image
-slice-views:     $(SLICE)/vfu_slice.lef
+slice-place:     $(SLICE)/5_place.odb slice-image
 slice-image:     $(SLICE)/5_place.png
+slice-cts:       $(SLICE)/6_cts.odb $(SLICE)/6_cts.png
+slice-route:     $(SLICE)/8_route.odb $(SLICE)/8_route.png
+slice-final:     $(SLICE)/9_final.odb $(SLICE)/9_final.png
+slice-gds:       $(SLICE)/vfu_slice.gds
+slice-views:     $(SLICE)/vfu_slice.lef
 
 $(SLICE)/synth.sum: $(RTL) constraints/vfu_slice.func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(checksum)
@@ -81,21 +146,35 @@ $(SLICE)/place.sum: $(SLICE)/4_scan.odb flow/place.tcl flow/libs.tcl flow/vfu_sl
 $(SLICE)/5_place.odb: $(SLICE)/place.sum
 	$(call stage,vfu_slice) $(PNR) flow/place.tcl > $(SLICE)/5_place.log 2>&1
 
+$(SLICE)/5_place.png: $(SLICE)/5_place.odb flow/image.tcl
+	$(call stage,vfu_slice) QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(SLICE)/image.log 2>&1
+
+$(eval $(call back_end,vfu_slice,$(SLICE)))
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
 # The timing view is written from the functional constraints without their
 # port drivers.
 $(SLICE)/view.sdc: constraints/vfu_slice.func.sdc
 	grep -v set_driving_cell $< > $@
 
-$(SLICE)/views.sum: $(SLICE)/5_place.odb $(SLICE)/view.sdc flow/views.tcl flow/libs.tcl FORCE
+ifeq ($(SLICE_VIEWS_FROM),place)
+SLICE_VIEW_SOURCE := $(SLICE)/5_place.odb
+else ifeq ($(SLICE_VIEWS_FROM),cts)
+SLICE_VIEW_SOURCE := $(SLICE)/6_cts.odb
+else
+SLICE_VIEW_SOURCE := $(SLICE)/9_final.odb $(SLICE)/9_final_SS.spef $(SLICE)/9_final_TT.spef $(SLICE)/9_final_FF.spef
+endif
+
+$(SLICE)/views.sum: $(SLICE_VIEW_SOURCE) $(SLICE)/view.sdc flow/views.tcl flow/libs.tcl FORCE
 	$(checksum)
 $(SLICE)/vfu_slice.lef: $(SLICE)/views.sum
-	$(call stage,vfu_slice) CORNER=SS $(PNR) flow/views.tcl > $(SLICE)/6_views_SS.log 2>&1
-	$(call stage,vfu_slice) CORNER=TT $(PNR) flow/views.tcl > $(SLICE)/6_views_TT.log 2>&1
-	$(call stage,vfu_slice) CORNER=FF $(PNR) flow/views.tcl > $(SLICE)/6_views_FF.log 2>&1
+	$(call stage,vfu_slice) VIEW_SOURCE=$(SLICE_VIEWS_FROM) CORNER=SS $(PNR) flow/views.tcl > $(SLICE)/10_views_SS.log 2>&1
+	$(call stage,vfu_slice) VIEW_SOURCE=$(SLICE_VIEWS_FROM) CORNER=TT $(PNR) flow/views.tcl > $(SLICE)/10_views_TT.log 2>&1
+	$(call stage,vfu_slice) VIEW_SOURCE=$(SLICE_VIEWS_FROM) CORNER=FF $(PNR) flow/views.tcl > $(SLICE)/10_views_FF.log 2>&1
 $(SLICE)/vfu_slice_slow.lib $(SLICE)/vfu_slice_typical.lib $(SLICE)/vfu_slice_fast.lib: $(SLICE)/vfu_slice.lef
-
-$(SLICE)/5_place.png: $(SLICE)/5_place.odb flow/image.tcl
-	$(call stage,vfu_slice) QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(SLICE)/image.log 2>&1
 
 # ===========================================================================
 # Top
@@ -107,6 +186,10 @@ top-pdn:       $(TOP)/3_pdn.odb
 top-scan:      $(TOP)/4_scan.odb
 top-place:     $(TOP)/5_place.odb top-image
 top-image:     $(TOP)/5_place.png
+top-cts:       $(TOP)/6_cts.odb $(TOP)/6_cts.png
+top-route:     $(TOP)/8_route.odb $(TOP)/8_route.png
+top-final:     $(TOP)/9_final.odb $(TOP)/9_final.png
+top-gds:       $(TOP)/vfu_top.gds
 
 SLICE_VIEWS := $(SLICE)/vfu_slice.lef $(SLICE)/vfu_slice_slow.lib
 
@@ -145,6 +228,10 @@ $(TOP)/5_place.odb: $(TOP)/place.sum
 $(TOP)/5_place.png: $(TOP)/5_place.odb flow/image.tcl
 	$(call stage,vfu_top) QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(TOP)/image.log 2>&1
 
+# The slice's typical and fast views come in at the clock tree, and its GDS
+# at the merge.
+$(eval $(call back_end,vfu_top,$(TOP),$(SLICE)/vfu_slice_typical.lib $(SLICE)/vfu_slice_fast.lib,$(SLICE)/vfu_slice.gds))
+
 # ===========================================================================
 # Checks
 # ===========================================================================
@@ -174,9 +261,11 @@ include model/model.mk
 
 .PHONY: function ci
 
-# Lock, design description, testbench and mutants, with the slice tested in place
+# Lock, design description, testbench, mutants and coverage, with the slice
+# tested in place
 function:
-	signoff run signoff/vfu_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/vfu_top.function
+	signoff run signoff/vfu_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/vfu_top.function
+	signoff run signoff/vfu_slice.toml --only design,coverage --out $(BUILD)/signoff/vfu_slice.function
 
 ci:
 	scripts/ci_steps.sh

@@ -1,11 +1,12 @@
 # ---------------------------------------------------------------------------
 # image.tcl
-# Layout picture of a placed level
+# Layout picture of a level at one stage
 # ---------------------------------------------------------------------------
 
 set level    $::env(LEVEL)
 set results  $::env(RESULTS)
 set platform $::env(PLATFORM_DIR)
+set stage    [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "5_place"}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -16,11 +17,17 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 if {$level eq "vfu_top"} {
   read_lef $::env(SLICE_LEF)
 }
-read_def $results/5_place.def
+read_def $results/$stage.def
 
-# Metal hidden, so the cells, macros and pins show
+# Before routing the metal is hidden, so the cells, macros and pins show.
+# Routed stages show the wires, with the rails of M1 and M2 left out.
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
+if {$stage in {5_place 6_cts}} {
+  set layers {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6}
+} else {
+  set layers {M1 M2 V1}
+}
+foreach layer $layers {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.25 {*}$hidden $results/5_place.png
+save_image -resolution 0.25 {*}$hidden $results/$stage.png

@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # libs.tcl
-# Technology, cell and macro views at one corner
+# Technology, cell and macro views at each corner
 # ---------------------------------------------------------------------------
 
 set level    $::env(LEVEL)
@@ -8,17 +8,24 @@ set results  $::env(RESULTS)
 set platform $::env(PLATFORM_DIR)
 set vts      {L R SL}
 
-# The flow runs at the slow corner; the slice's timing views also at TT and FF
+# The flow runs at the slow corner up to placement, and from the clock tree on
+# at SS and FF together, so that hold is repaired at FF. The slice's timing
+# views are written at SS, TT and FF, one corner a session.
 set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners  [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
 
 set_thread_count $::env(THREADS)
 
-# Level hooks: flow/LEVEL.STEP.tcl, sourced where a stage names STEP
+# Level hooks: flow/LEVEL.STEP.tcl, sourced where a stage names STEP. The
+# result tells whether the level has the hook, so a stage can run its own
+# step in its place.
 proc level_hook {step} {
   set script flow/$::level.$step.tcl
-  if {[file exists $script]} {
-    uplevel #0 [list source $script]
+  if {![file exists $script]} {
+    return 0
   }
+  uplevel #0 [list source $script]
+  return 1
 }
 
 # ===========================================================================
@@ -32,23 +39,58 @@ foreach vt $vts {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
+# The top places the slice by its abstract and times it by its own view
+if {$level eq "vfu_top"} {
+  read_lef $::env(SLICE_LEF)
+}
+
 # ===========================================================================
 # Timing views
 # ===========================================================================
 
-foreach vt $vts {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-# The payload and table macros have typical views only, used at every corner
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
-# The top places the slice by its abstract and times it by its own view
-if {$level eq "vfu_top"} {
-  read_lef     $::env(SLICE_LEF)
-  read_liberty $::env(SLICE_LIB)
+foreach view_corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  foreach vt $vts {
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${view_corner}_nldm_211120.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${view_corner}_nldm_220122.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${view_corner}_nldm_211120.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${view_corner}_nldm_211120.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${view_corner}_nldm_220123.lib
+  }
+
+  # The payload and table macros have typical views only, used at every corner
+  read_liberty {*}$scope $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty {*}$scope $platform/lib/NLDM/fakeregfile_128x64.lib
+
+  if {$level eq "vfu_top"} {
+    set slice_lib [dict get {SS SLICE_LIB TT SLICE_LIB_TYPICAL FF SLICE_LIB_FAST} $view_corner]
+    read_liberty {*}$scope $::env($slice_lib)
+  }
+}
+
+# ===========================================================================
+# Stage reports
+# ===========================================================================
+
+# Setup is read at the first corner and hold at the last (SS and FF)
+proc report_stage {stage} {
+  set setup_scope [expr {[llength $::corners] > 1 ? [list -scenes [lindex $::corners 0]] : {}}]
+  set hold_scope  [expr {[llength $::corners] > 1 ? [list -scenes [lindex $::corners end]] : {}}]
+
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_clock_skew -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::results/$stage.limits.rpt
+
+  report_checks -path_delay max {*}$setup_scope -group_path_count 20 -format end > $::results/$stage.endpoints.rpt
+  report_checks -path_delay max {*}$setup_scope -group_path_count 5 -fields {slew cap fanout} \
+    > $::results/$stage.paths.rpt
+  report_checks -path_delay min {*}$hold_scope -group_path_count 20 -format end > $::results/$stage.hold.rpt
+  report_design_area
 }

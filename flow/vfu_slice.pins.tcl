@@ -57,6 +57,7 @@ if {[llength $placed] != [llength [get_ports *]]} {
 set m4_track  0.048
 set m4_offset 0.012
 set m6_track  0.064
+set strap_low [expr {$core_margin + $m6_offset - $m6_width / 2.0}]
 set m6_offset 0.016
 set strap_extent [expr {2 * $m6_width + $strap_spacing}]
 set strap_clear  0.1
@@ -69,7 +70,7 @@ foreach row $rows {
   set layer M4
   if {$index % 2} {
     set layer M6
-    set into [expr {fmod($y - $m6_offset, $m6_pitch)}]
+    set into [expr {fmod($y - $strap_low, $m6_pitch)}]
     if {$into > -$strap_clear && $into < $strap_extent + $strap_clear} {
       set layer M4
     }

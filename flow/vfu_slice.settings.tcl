@@ -22,7 +22,7 @@ set core_margin     0.54
 # Banks are placed back to back in pairs, so all width left over goes into
 # the four pin channels.
 set macro_halo      1.0
-set table_channel   6.0
+set table_channel   12.0
 
 # Signal pins share heights on the west and east edges, within this band
 set pin_band_low    4.0
@@ -41,7 +41,7 @@ set port_tile_pins  16
 set rail_pitch      0.54
 set m5_width        0.12
 set m5_pitch        5.4
-set m5_offset       0.3
+set m5_offset       2.7
 set m6_width        0.288
 set m6_pitch        5.4
 set m6_offset       0.513

@@ -1,0 +1,24 @@
+# ---------------------------------------------------------------------------
+# vfu_top.route_settings.tcl
+# Top clock tree and routing settings
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+# The skew bound is the port-register limit of sign-off (30 ps on ASAP7), so
+# that the tree builder spends no skew on timing.
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx12f_ASAP7_75t_SL
+set clock_max_skew     30
+set clock_layers       M4-M7
+
+# Hold margin of the top, as in the slice
+set hold_margin        10
+
+# ===========================================================================
+# Global routing
+# ===========================================================================
+
+set layer_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
