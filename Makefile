@@ -202,7 +202,7 @@ $(TOP)/1_synth.v: $(TOP)/synth.sum
 
 $(TOP)/floorplan.sum: $(TOP)/1_synth.v $(SLICE_VIEWS) flow/floorplan.tcl flow/libs.tcl flow/scan_swap.tcl \
                       flow/vfu_top.settings.tcl flow/vfu_top.macros.tcl flow/vfu_top.pins.tcl \
-                      constraints/vfu_top.func.sdc FORCE
+                      flow/vfu_top.regions.tcl constraints/vfu_top.func.sdc FORCE
 	$(checksum)
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum
 	$(call stage,vfu_top) $(PNR) flow/floorplan.tcl > $(TOP)/2_floorplan.log 2>&1
@@ -258,6 +258,7 @@ top-early: $(TOP)/5_place.def
 # ===========================================================================
 
 include model/model.mk
+include tools/checks.mk
 
 .PHONY: function ci
 

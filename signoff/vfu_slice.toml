@@ -8,7 +8,8 @@ design  = "designs/vfu_slice.json"
 
 [files]
 synth = "build/vfu_slice/1_synth.v"
-def   = "build/vfu_slice/5_place.def"
+def   = "build/vfu_slice/9_final.def"
+gds   = "build/vfu_slice/vfu_slice.gds"
 
 # ===========================================================================
 # Modes
