@@ -9,9 +9,9 @@ Runs
 
 Every run that decided something is listed below, with the stage that it
 reached. WNS and TNS are setup figures at the SS corner with ideal clocks,
-as the layout tool reported them at the end of placement, or as synthesis
-estimated them before any repair. Hold, global-route overflow and DRC counts
-need a clock tree and routing, which no run has reached yet.
+as the layout tool reported them at the end of the stage, or as synthesis
+estimated them before any repair. Hold is read at FF after the clock tree.
+A sign-off row gives the sign-off command's own figures.
 
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 Run       Level        Stage      WNS (ps)         TNS (ps)           Hold   Overflow DRC   Cell area (um2)  Source
@@ -23,7 +23,13 @@ place-1   vfu_slice    placement  -83.1            -9,710             n/a    n/a
 place-1   vfu_top      placement  -1,245.4         -1,522,476         n/a    n/a      n/a   see record       working tree after 613d00d
 place-2   vfu_slice    placement  -107.7           -16,000            n/a    n/a      n/a   see record       commit a924025
 place-2   vfu_top      placement  -1,702.3         -1,299,026         n/a    n/a      n/a   see record       commit a924025
+place-3   vfu_slice    placement  +9.0             0                  n/a    n/a      n/a   see record       commit 58635d5
+place-3   vfu_top      placement  -544.2           -40,500            n/a    n/a      n/a   see record       commit afd6ada, old slice view
+route-1   vfu_slice    placement  -41.4            -1,737             n/a    n/a      n/a   10,243           commit dedcfe7
+route-1   vfu_slice    route      -17.5            -553               -1.5   0        0     10,243           commit dedcfe7
+sign-off  vfu_slice    sign-off   +5.3             n/a                +8.0   n/a      0     10,243           commit dedcfe7, whole run
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,
-``synth_2.rst``, ``place_1.rst`` and ``place_2.rst``.
+``synth_2.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3_slice.rst``,
+``place_3_top.rst``, ``route_1_slice.rst`` and ``signoff_slice_1.rst``.
