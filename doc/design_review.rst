@@ -18,6 +18,8 @@ tests and the first placement of the design. Each row gives the failing case, th
 in the specification or the reason for none, and the testbench run or
 implementation run that covers it. A row stays open until that run has
 passed. Work that changes the architecture is reviewed in the same way.
+A row marked closed is covered by bench runs that pass in the function step
+of continuous integration, or by the first synthesis for R10.
 
 The findings are listed below. Section numbers refer to the specification,
 and the bench runs are those of the top-level testbench.
@@ -39,7 +41,7 @@ and the bench runs are those of the top-level testbench.
      - serious
      - The stored tag has 20 bits and includes the home lane (2.5, 6).
      - bench run table, protocol model
-     - open
+     - closed
    * - R2
      - Both lanes miss in one cycle and one table write lands late, so the
        lane's next update to that brick misses again and takes a second
@@ -48,7 +50,7 @@ and the bench runs are those of the top-level testbench.
      - Each lane matches its own allocations until the allocator reports
        them visible, and the allocator serializes misses into one set (6).
      - bench run table, protocol model
-     - open
+     - closed
    * - R3
      - A reused brick, or one first used after a core reset, keeps old or
        power-up log-odds, and its spare bits mix two coordinates.
@@ -56,7 +58,7 @@ and the bench runs are those of the top-level testbench.
      - Allocation writes the zero word with the coordinate bits to all
        eight banks through the forwarding write buffers (3.2, 6).
      - bench runs table and core_reset
-     - open
+     - closed
    * - R4
      - A new brick maps to a full set whose four reference bits are all set
        while the sweeper is idle, and the lane waits forever.
@@ -64,7 +66,7 @@ and the bench runs are those of the top-level testbench.
      - The four bits are cleared and the way after the set's last victim is
        taken (6).
      - bench run table, protocol model
-     - open
+     - closed
    * - R5
      - A brick allocated by one update becomes the victim of the next miss
        into its set before the first update is written, which then lands in
@@ -73,7 +75,7 @@ and the bench runs are those of the top-level testbench.
      - A victim waits until no lane, write-back stage or write buffer holds
        it, and allocation sets the reference bit (6).
      - bench run table, protocol model
-     - open
+     - closed
    * - R6
      - Two bricks on one ray share a home lane, so one record brings eight
        updates to a lane queue that takes four a cycle.
@@ -81,7 +83,7 @@ and the bench runs are those of the top-level testbench.
      - Dispatch splits the beat, hits first, and the split counts as a
        stall (5, 7.2).
      - bench run split, split rate from bench run workload
-     - open
+     - closed
    * - R7
      - Neighbouring pixels keep one lane busy, and hits queue behind carve
        updates for 28 to 36 cycles with no stall listed.
@@ -89,7 +91,7 @@ and the bench runs are those of the top-level testbench.
      - A beat's hit goes first in its lane, and dispatch stalls when a hit
        would wait behind more than two updates (4.1, 5).
      - bench run latency
-     - open
+     - closed
    * - R8
      - A diagonal ray puts a carve sample in the hit voxel and two samples
        in one voxel, and a short depth carves the camera's own voxel and
@@ -98,7 +100,7 @@ and the bench runs are those of the top-level testbench.
      - Samples are taken only while d - k is at least one voxel, and
        repeats of the hit or the previous sample are dropped (2.4).
      - bench run geometry
-     - open
+     - closed
    * - R9
      - The ``clk`` pin lies in a channel without cell rows, about 370 um
        from the nearest row, giving a slew near 0.7 ns and about 145 ps of
@@ -114,7 +116,7 @@ and the bench runs are those of the top-level testbench.
      - serious
      - The outline and pins are set from the first synthesis (10.1).
      - first synthesis, utilization check
-     - open
+     - closed
    * - R11
      - At SS about 520 ps of a cycle is left for logic, and a 16 x 16
        multiply (about 655 ps) and a tournament argmax (about 860 ps) do not
@@ -123,7 +125,7 @@ and the bench runs are those of the top-level testbench.
      - Each multiply-add is one tree cut by a register over two cycles, and
        argmax compares all 105 pairs at once.
      - placed timing at SS
-     - open
+     - open at the top; the slice passes sign-off timing
    * - R12
      - A fabric reset while the core captures a snapshot gives the core
        defaults or a mixture, and a core reset alone returns the core's
@@ -133,7 +135,7 @@ and the bench runs are those of the top-level testbench.
        clear, the request falls after the acknowledge, and the core asks for
        a fresh snapshot after its reset (8.3).
      - bench runs core_reset, fabric_reset and reset_length
-     - open
+     - closed
    * - R13
      - Under continuous traffic the pipeline is never idle, so a
        configuration or flush that waits for idle never takes effect.
@@ -141,7 +143,7 @@ and the bench runs are those of the top-level testbench.
      - A snapshot applies at the next header, increments and bounds travel
        with each beat, and a flush travels as a marker (3.1, 8.3).
      - bench runs registers and flush
-     - open
+     - closed
    * - R14
      - The hits of both lanes of one slice finish in one cycle and share one
        result slot.
@@ -149,14 +151,14 @@ and the bench runs are those of the top-level testbench.
      - One result slot for each lane, with a pixel mask for a hit coalesced
        from both pixels (7.3).
      - bench run latency
-     - open
+     - closed
    * - R15
      - Folding the intrinsics into the rotation needs 1/fx and 1/fy, and
        there is no divider.
      - minor
      - The header carries the inverse focal lengths (2.2).
      - bench run geometry
-     - open
+     - closed
    * - R16
      - A core reset in the fourth beat of an eviction ends the brick without
        ``evict_last``, and the map DMA sees the next brick as twelve beats.
@@ -164,7 +166,7 @@ and the bench runs are those of the top-level testbench.
      - The map DMA and the result sink must be reset with ``rst_n``
        (interface, integration notes).
      - bench run core_reset
-     - open
+     - closed
    * - R17
      - Raster-order frames put neighbouring pixels in the same voxels for
        many beats. With a random hash some bricks of one ray share a lane in
@@ -178,7 +180,7 @@ and the bench runs are those of the top-level testbench.
        raster-order frames (11), and the row stays open with its figure if
        the throughput falls short.
      - bench run workload
-     - open
+     - closed
    * - R18
      - The top-level IR-drop check has no figure for the current of the
        slices, whose macros are hidden in the slice abstract, so it loads
@@ -196,7 +198,7 @@ and the bench runs are those of the top-level testbench.
      - Each source lane has its own result slot, shifted by one position at
        each hop (7.3).
      - bench run latency
-     - open
+     - closed
    * - R20
      - Pixel beats that follow a core reset in mid-frame have no pose or
        configuration, and would write false evidence into the emptied map.
@@ -204,7 +206,7 @@ and the bench runs are those of the top-level testbench.
      - Beats before the first header after a core reset update nothing and
        return dropped records (2.4).
      - bench run core_reset
-     - open
+     - closed
    * - R21
      - A reset asserted asynchronously reaches the synchronous reset logic
        of different flops at different times, so a live snapshot can load a
@@ -213,7 +215,7 @@ and the bench runs are those of the top-level testbench.
      - Two flops without reset follow each reset synchronizer, and their
        delay is counted in the minimum reset length (8.2).
      - bench runs core_reset, fabric_reset and reset_length
-     - open
+     - closed
    * - R22
      - A lane stalled on a set-conflict eviction keeps taking hit records
        within its sixteen queue credits, while its side queue of class
