@@ -11,14 +11,58 @@ proc bus_bits {patterns} {
   return $names
 }
 
+# North and south pins are on M5, whose supply straps run to the die edge
+# in pairs. A pin within 0.1 um of a pair breaks the spacing rules at the
+# strap end, which the router cannot mend, so these pins take only the M5
+# tracks clear of the pairs.
+proc m5_tracks {from to} {
+  global core_margin m5_offset m5_pitch m5_width strap_spacing
+  set track     0.048
+  set offset    0.012
+  set clear     0.1
+  set half_pin  0.012
+  set pair_low  [expr {$core_margin + $m5_offset - $m5_width / 2.0 - $clear}]
+  set pair_size [expr {2 * $m5_width + $strap_spacing + 2 * $clear}]
+  set tracks {}
+  for {set index [expr {int(ceil(($from - $offset) / $track))}]} {$offset + $index * $track <= $to} {incr index} {
+    set along [expr {$offset + $index * $track}]
+    set into  [expr {$along - $pair_low - floor(($along - $pair_low) / $m5_pitch) * $m5_pitch}]
+    if {$into > $pair_size + $half_pin && $into < $m5_pitch - $half_pin} {
+      lappend tracks $along
+    }
+  }
+  return $tracks
+}
+
 # Spreads pins evenly over a stretch of one edge, on tracks of its layer
 proc spread_pins {pins edge layer from to} {
   global die_width die_height
   set count [llength $pins]
+  if {$edge in {north south}} {
+    if {$count == 1} {
+      set centre [expr {($from + $to) / 2.0}]
+      set best ""
+      foreach along [m5_tracks [expr {$centre - $::m5_pitch / 2.0}] [expr {$centre + $::m5_pitch / 2.0}]] {
+        if {$best eq "" || abs($along - $centre) < abs($best - $centre)} {
+          set best $along
+        }
+      }
+      set tracks [list $best]
+    } else {
+      set tracks [m5_tracks $from $to]
+    }
+    if {[llength $tracks] < $count} {
+      error "$count pins do not fit on the [llength $tracks] free M5 tracks of $edge $from to $to"
+    }
+  }
   set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
   set index 0
   foreach pin $pins {
     set along [expr {$count > 1 ? $from + $index * $step : ($from + $to) / 2.0}]
+    if {$edge in {north south}} {
+      set last [expr {[llength $tracks] - 1}]
+      set along [lindex $tracks [expr {$count > 1 ? round($index * $last / double($count - 1)) : 0}]]
+    }
     switch $edge {
       west  { set location [list 0 $along];            set size {0.5 0.024} }
       east  { set location [list $die_width $along];  set size {0.5 0.024} }
