@@ -11,13 +11,11 @@ function_steps=(
   "function     make function"
 )
 
-# The top goes as far as it routes: its detailed route is not clean yet
-# (signoff/pending), so the top's last netlist is that of global routing.
-top_last=build/vfu_top/7_grt
+top_last=build/vfu_top/8_route
 
 layout_steps=(
   "slice-route  make THREADS=8 slice-route"
-  "top-route    make THREADS=8 $top_last.odb"
+  "top-route    make THREADS=8 top-route"
   "slack        python3 scripts/check_slack.py signoff/pending build/vfu_slice/8_route.log $top_last.log"
   "slice-early  make slice-early"
   "top-early    make top-early"

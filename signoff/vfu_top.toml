@@ -8,7 +8,8 @@ design  = "design.json"
 
 [files]
 synth = "build/vfu_top/1_synth.v"
-def   = "build/vfu_top/5_place.def"
+def   = "build/vfu_top/9_final.def"
+gds   = "build/vfu_top/vfu_top.gds"
 
 # ===========================================================================
 # Modes
@@ -29,6 +30,7 @@ sdc  = ["constraints/vfu_top.shift.sdc"]
 [[macro]]
 name = "vfu_slice"
 lef  = "build/vfu_slice/vfu_slice.lef"
+gds  = "build/vfu_slice/vfu_slice.gds"
 lib  = { slow = "build/vfu_slice/vfu_slice_slow.lib", fast = "build/vfu_slice/vfu_slice_fast.lib", typical = "build/vfu_slice/vfu_slice_typical.lib" }
 
 [[macro]]
