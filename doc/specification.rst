@@ -492,9 +492,11 @@ West and east regions  862 - 756                    106 um together
 ====================== ============================ =========================
 
 The first synthesis with one lane a slice measured far more standard-cell
-area than the plan's estimate, so the outline was set from it. The table
-below gives the measured outline of the flow's floorplan (runs place-1 and
-place-2), which the RTL freeze will confirm.
+area than the plan's estimate, so the outline was set from it. The RTL is
+frozen as of commit db6719b, and the outline of each level that 54%
+partition utilization and the 2.2 aspect ratio give is stated in the table
+below. After the freeze an RTL change needs a reason from a report, a
+review or a failing test.
 
 ====================== ============================ =========================
 Quantity               Derivation                   Measured
@@ -502,10 +504,14 @@ Quantity               Derivation                   Measured
 Payload banks          8 x 16.72 x 84.0 um          11,236 um2
 Table macros           2 x 8.36 x 33.6 um           562 um2
 Standard cells         first synthesis, one lane    18,473 um2
-Slice                  195.804 x 198.450 um         38,858 um2, 54.7% placed
-Die                    901.692 x 409.860 um         ratio 2.2
+Slice outline          195.804 x 198.450 um         die_area_um2 38,857
+Top outline            901.692 x 409.860 um         die_area_um2 369,567
+Aspect ratio           901.692 / 409.860            2.2
 Channels               vertical and horizontal      11.988 and 11.880 um
 ====================== ============================ =========================
+
+The slice stands at 54.8% after placement and at 57.8% once the clock
+tree, hold buffers and repair are in (sign-off of run route-1).
 
 The west region holds the input, lift, hash, coalesce and dispatch units,
 with the register file in its south-west corner. The east region holds the
@@ -542,13 +548,17 @@ coordinates and layers. The north pins keep their order in revision B.
 10.4 Channels and clocks
 ------------------------
 
-The channels between slices are 12 um wide. They hold no functional logic,
-but they do hold rows for the top's clock buffers, repeaters and boundary
-buffers.
+The channels between slices are 12 um wide. They hold rows for the top's
+clock buffers, repeaters and boundary buffers. The only functional logic in
+them is the relay stages of the cross-die links, which are fenced into
+60 um windows of the central horizontal channel at the crossings with the
+vertical channels, because they act as the links' repeaters.
 
 The ``clk`` tree is an H-tree whose root sits at the crossing of the central
 vertical and horizontal channels, fed from the ``clk`` pin at the south end
-of the central vertical channel. Slice clock pins and the port registers of
+of the central vertical channel. Its arms feed taps in the west region, at
+the first and third crossings and in the east region, below which the
+registers get a conventional tree. Slice clock pins and the port registers of
 the top are balanced to within 34 ps of their mean clock arrival, the window
 that applies to port registers at both levels, because every hop between
 slices runs register to register. ``hclk`` serves only the register file.
