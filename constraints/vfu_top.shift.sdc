@@ -101,8 +101,8 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # ===========================================================================
 
 # Scan mode bypasses the synchronizers, and the tester changes rst_n and
-# hresetn only between patterns, never next to a shift edge. They are
-# bounded to a fifth of the shift period like the other tester inputs, and
-# hold does not apply.
-set_max_delay $tester -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# hresetn only between patterns, never next to a shift edge. Their paths are
+# bounded to one shift period, which also covers the bypass through to
+# ahb_hreadyout under its output delay, and hold does not apply.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]

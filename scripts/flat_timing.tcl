@@ -88,6 +88,11 @@ if {[catch {
   read_verilog $top_netlist
   link_design vfu_top
 
+  # With a built tree the port budgets count from the registers' mean
+  # clock arrival, as in the flow after its clock tree stage
+  if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+  }
   read_sdc $constraints
   if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
