@@ -28,7 +28,7 @@ proc reconnect {iterm net} {
 set trunk_buffers {}
 proc trunk_buffer {name x y input {group ""}} {
   global block dbu trunk core_margin site_width row_height trunk_buffers
-  set inst [odb::dbInst_create $block $trunk clock_$name]
+  set inst [odb::dbInst_create $block $trunk clock_${name}_buffer]
   lappend trunk_buffers $inst
   set x [expr {round($x / $site_width) * $site_width}]
   set y [expr {$core_margin + round(($y - $core_margin) / $row_height) * $row_height}]
@@ -199,7 +199,7 @@ proc pad_pin {iterm name} {
   global block pad
   set inst [$iterm getInst]
   set upstream [$iterm getNet]
-  set buffer [odb::dbInst_create $block $pad $name]
+  set buffer [odb::dbInst_create $block $pad ${name}_buffer]
   $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
   if {[$inst getGroup] ne "NULL"} {
