@@ -132,11 +132,23 @@ module vfu_free_pool
   // Checks
   // ===========================================================================
 
+  // synthesis translate_off
+
+  // The state is arbitrary until the first reset, so the checks start there
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && !restart) begin
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset && !restart) begin
       assert (!consume || (next_valid && free[next_brick]))
         else $error("take from an empty free pool");
     end
   end
+
+  // synthesis translate_on
 
 endmodule

@@ -429,9 +429,19 @@ module vfu_lane_queue
   // Checks
   // ===========================================================================
 
+  // synthesis translate_off
+
+  // The state is arbitrary until the first reset, so the checks start there
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
   // Dispatch credits and the backlog rule must keep both queues from filling.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_on && !reset) begin
       assert (rank[UPDATES-1] + {4'd0, take[UPDATES-1]} <= 5'(LANE_LIMIT))
         else $error("more than four updates for one lane in a record");
       assert (count_after_pop + {2'd0, staged_count} <= 5'(DEPTH))
@@ -440,5 +450,7 @@ module vfu_lane_queue
         else $error("side queue overflow");
     end
   end
+
+  // synthesis translate_on
 
 endmodule
