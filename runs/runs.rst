@@ -28,8 +28,12 @@ place-3   vfu_top      placement  -544.2           -40,500            n/a    n/a
 route-1   vfu_slice    placement  -41.4            -1,737             n/a    n/a      n/a   10,243           commit dedcfe7
 route-1   vfu_slice    route      -17.5            -553               -1.5   0        0     10,243           commit dedcfe7
 sign-off  vfu_slice    sign-off   +5.3             n/a                +8.0   n/a      0     10,243           commit dedcfe7, whole run
+route-1   vfu_top      placement  +17.2            0                  n/a    n/a      n/a   see record       commit 3e0acd7
+route-1   vfu_top      route      -57.7            -2,377             +4.2   3,100    0     see record       commit 3e0acd7
+flat-1    both         route      -75.5            see record         -2.5   n/a      n/a   n/a              commit 41c2bdb, flat timing
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,
 ``synth_2.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3_slice.rst``,
-``place_3_top.rst``, ``route_1_slice.rst`` and ``signoff_slice_1.rst``.
+``place_3_top.rst``, ``route_1_slice.rst``, ``route_1_top.rst``,
+``signoff_slice_1.rst`` and ``checks_1.rst``.
