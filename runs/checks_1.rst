@@ -8,14 +8,16 @@ Run checks-1: project checks on the routed levels
 =====================================================
 
 The project's own checks (``make checks``, commands in ``tools/checks.mk``)
-ran on the routed netlists of run route-1 of both levels. Each check also
+ran on the routed netlists of run route-1 of both levels, and the
+four-state run on the RTL. Each check also
 has a target that feeds it a bad input, and each of those was seen to fail.
 
 ================== ======================================== ============================================
 Check              Result on route-1                        Bad input, which failed
 ================== ======================================== ============================================
 Scan shift         PASS, 40 chains, 128,994 flops shifted   two scan inputs of different chains swapped
-Four-state reset   PASS, no control output unknown          one reset never asserted
+Four-state reset   PASS on the RTL, no control output       one reset never asserted
+                   unknown after reset
 Equivalence        PASS, both levels, RTL to synthesis      first AND2 of the slice made an OR2
                    and to the routed netlist (scan_en 0)
 Flat timing        FAIL, see below                          slice parasitics cut after 1,000 nets
