@@ -103,3 +103,22 @@ reason = "the configuration snapshot is held in hclk registers until the acknowl
 scheme = "qualified"
 from   = ["u_regfile.u_status_request.index", "u_status_reply.value"]
 reason = "the status index is held until the acknowledge returns, and the reply value is held until the next request, each loaded only on the synchronized handshake"
+
+# ===========================================================================
+# Structure
+# ===========================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hresp"]
+reason = "every transfer completes with an OKAY response"
+
+# Only htrans[1] tells an active transfer (NONSEQ or SEQ) from IDLE or BUSY,
+# and no register is wider than 16 bits.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+          "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+          "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+          "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "htrans[0] only separates SEQ from NONSEQ and IDLE from BUSY, which are served alike, and the upper half of hwdata writes no register bit"
