@@ -471,6 +471,10 @@ package vfu_reference;
     longint        outside;
     int            evictions;
 
+    // flush markers, each known to lie between beats low and high
+    int            marker_low[$];
+    int            marker_high[$];
+
     function new();
       geometry = null;
       delivered = new();
@@ -495,6 +499,30 @@ package vfu_reference;
       histories.delete();
       geometry = null;
       outside = 0;
+      marker_low.delete();
+      marker_high.delete();
+    endfunction
+
+    // Beats below low were accepted before the marker, and beats from high on
+    // after it
+    function void place_marker(int low, int high);
+      marker_low.push_back(low);
+      marker_high.push_back(high);
+    endfunction
+
+    // Marker that certainly lies between two beats, or -1
+    function int marker_between(int first, int last);
+      foreach (marker_low[i])
+        if (first < marker_low[i] && last >= marker_high[i])
+          return i;
+      return -1;
+    endfunction
+
+    function string marker_text(int marker);
+      if (marker_low[marker] == marker_high[marker])
+        return $sformatf("the flush marker after beat %0d", marker_low[marker] - 1);
+      return $sformatf("the flush marker between beats %0d and %0d", marker_low[marker] - 1,
+                       marker_high[marker]);
     endfunction
 
     function void deliver(snapshot value);
@@ -655,6 +683,7 @@ package vfu_reference;
     function void check_hit(update_entry entry, string where, bit fresh, int label, int value);
       brick_history history;
       int index;
+      int crossed;
       string place = $sformatf("%s %s", where, voxel_text(entry.key));
 
       // both pixels of a coalesced hit show one outcome
@@ -702,7 +731,10 @@ package vfu_reference;
         return;
       end
 
-      if (index > history.running_start && label == entry.predicted_label && value == entry.predicted_value)
+      crossed = index > history.running_start ?
+                marker_between(history.updates[history.running_start].beat, entry.beat) : -1;
+      if (index > history.running_start && label == entry.predicted_label && value == entry.predicted_value &&
+          crossed < 0)
         return;
 
       // an eviction still queued can place the start later
@@ -714,12 +746,17 @@ package vfu_reference;
           int start_value;
           if (candidate.observed && !candidate.observed_fresh)
             continue;
+          if (marker_between(candidate.beat, entry.beat) >= 0)
+            continue;
           history.voxel_state(start, index, entry.key[2:0], start_label, start_value);
           if (start_label == label && start_value == value)
             return;
         end
       end
-      if (index == history.running_start)
+      if (crossed >= 0 && label == entry.predicted_label && value == entry.predicted_value)
+        fail($sformatf("%s: a brick allocated at beat %0d, ahead of %s, still takes this update (label %0d value %0d, fresh 0)",
+                       place, history.updates[history.running_start].beat, marker_text(crossed), label, value));
+      else if (index == history.running_start)
         fail($sformatf("%s: the brick cannot be resident, expected fresh 1 label %0d value %0d seen fresh 0 label %0d value %0d",
                        place, entry.predicted_label, entry.predicted_value, label, value));
       else
@@ -739,9 +776,13 @@ package vfu_reference;
       int           pair_end[$];
       int           new_starts[$];
       int           count;
+      int           crossed;
+      int           crossed_first;
+      int           crossed_last;
       string        where;
 
       evictions++;
+      crossed = -1;
       for (int b = 0; b < 8; b++)
         coord[4 * b +: 4] = words[b][127:124];
       brick = coord[29:0];
@@ -779,12 +820,24 @@ package vfu_reference;
           end
           differing += int'(state[position] != words[position]) - int'(differed);
           if (differing == 0) begin
+            int marker = marker_between(history.updates[start].beat, entry.beat);
+            if (marker >= 0) begin
+              crossed = marker;
+              crossed_first = history.updates[start].beat;
+              crossed_last = entry.beat;
+              continue;
+            end
             pair_start.push_back(start);
             pair_end.push_back(j + 1);
           end
         end
       end
 
+      if (pair_start.size() == 0 && crossed >= 0) begin
+        fail($sformatf("%s: holds updates of beat %0d and of beat %0d, across %s",
+                       where, crossed_first, crossed_last, marker_text(crossed)));
+        return;
+      end
       if (pair_start.size() == 0) begin
         report_mismatch(history, words, where);
         return;

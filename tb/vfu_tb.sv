@@ -112,6 +112,7 @@ module vfu_tb;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int LATENCY_LIMIT       = 27;
   localparam int FRONT_CYCLES        = 11;
+  localparam int QUEUE_ENTRIES       = 16;
 
   // =========================================================================
   // Bench state
@@ -718,10 +719,17 @@ module vfu_tb;
       @(posedge clk);
   endtask
 
-  task automatic flush(input bit wait_for_evictions = 1);
-    int barrier = model.beats;
+  // Flush write, with the marker's window of beats given to the model
+  task automatic place_marker();
+    int low = model.beats;
     register_write(CTRL, 32'h2);
     await_transfer();
+    model.place_marker(low, model.beats);
+  endtask
+
+  task automatic flush(input bit wait_for_evictions = 1);
+    int barrier = model.beats;
+    place_marker();
     if (wait_for_evictions)
       await_flush(barrier);
   endtask
@@ -1445,8 +1453,7 @@ module vfu_tb;
     repeat (1500)
       @(posedge clk);
     barrier = model.beats;
-    register_write(CTRL, 32'h2);
-    await_transfer();
+    place_marker();
     await_flush(barrier);
     await_results();
 
@@ -1457,7 +1464,91 @@ module vfu_tb;
       queue_frame(view, world, frame, 16, 8);
     end
     await_results();
+
+    // Carve samples would spread updates over other slices
+    $display("flush: a marker on every lane queue entry");
+    configure(carve_value(0, 0, 8), CLAMP_DEFAULT);
+    marker_chain(12);
+    $display("flush: queued updates with no marker");
+    queue_bursts();
     finish_traffic();
+  endtask
+
+  task automatic await_evictions(input int count, input string what);
+    int waited = 0;
+    while (evictions_seen < count && waited < 6000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (evictions_seen < count)
+      fail($sformatf("%s: %0d bricks evicted, expected %0d", what, evictions_seen, count));
+  endtask
+
+  // Each marker meets one queued update per slice, held back by the previous
+  // flush, so the markers take consecutive entries of every lane queue. Every
+  // flush evicts exactly one brick per slice, and the next update allocates it
+  // anew. Evictions are released only until the previous flush has ended,
+  // which leaves the next one waiting on its brick.
+  task automatic marker_chain(input int frame);
+    camera aim_view = directed_view(1600.0, 1488.0, 36.0);
+    int    half = vfu_pkg::SLICES / 2;
+    int    base;
+    int    barrier;
+
+    flush();
+    queue_header(aim_view, frame);
+    for (int slice = 0; slice < half; slice++)
+      queue_pixels(aimed_random(aim_view, brick_in(slice, 0, 40, 750, 750, 50), 0),
+                   aimed_random(aim_view, brick_in(slice + half, 0, 40, 750, 750, 50), 0));
+    await_results();
+    base = evictions_seen;
+    evict_stop = 1;
+    flush(0);
+
+    for (int step = 0; step <= QUEUE_ENTRIES; step++) begin
+      for (int slice = 0; slice < half; slice++)
+        queue_pixels(aimed_random(aim_view, brick_in(slice, 0, 52, 750, 750, 50), step % 8),
+                     aimed_random(aim_view, brick_in(slice + half, 0, 52, 750, 750, 50), step % 8));
+      await_source();
+      if (step == QUEUE_ENTRIES)
+        break;
+      repeat (40)
+        @(posedge clk);
+      barrier = model.beats;
+      place_marker();
+      evict_stop = 0;
+      await_evictions(base + vfu_pkg::SLICES * (step + 1), $sformatf("flush before the marker after beat %0d", barrier - 1));
+      evict_stop = 1;
+    end
+    evict_stop = 0;
+    await_results();
+    await_flush(barrier);
+    if (evictions_seen != base + vfu_pkg::SLICES * (QUEUE_ENTRIES + 1))
+      fail($sformatf("a chain of %0d markers evicted %0d bricks, expected %0d", QUEUE_ENTRIES + 1,
+                     evictions_seen - base, vfu_pkg::SLICES * (QUEUE_ENTRIES + 1)));
+  endtask
+
+  // Bursts of two updates a beat build a backlog, so most updates leave a
+  // lane queue from its entries. Each round moves the write pointer by nine,
+  // so the bursts start on every entry in turn. No set fills and no marker
+  // is placed, so no brick may leave.
+  task automatic queue_bursts();
+    camera aim_view = directed_view(1600.0, 1488.0, 36.0);
+    int    base = evictions_seen;
+
+    queue_header(aim_view, 20);
+    for (int round = 0; round < QUEUE_ENTRIES; round++)
+      for (int slice = 0; slice < vfu_pkg::SLICES; slice++) begin
+        bit [29:0] brick = brick_in(slice, 0, 60, 750, 750, 50);
+        for (int beat = 0; beat < 4; beat++)
+          queue_pixels(aimed_random(aim_view, brick, 2 * beat), aimed_random(aim_view, brick, 2 * beat + 1));
+        queue_pixels(aimed_random(aim_view, brick, round % 8), no_return());
+      end
+    await_results();
+    repeat (200)
+      @(posedge clk);
+    if (evictions_seen != base)
+      fail($sformatf("%0d bricks evicted with no marker, full set or short free pool", evictions_seen - base));
   endtask
 
   // =========================================================================
@@ -1522,8 +1613,7 @@ module vfu_tb;
       @(posedge clk);
     if (source_queue.size() == 0)
       fail("the pixel input took every beat while a flush waited on held evictions");
-    register_write(CTRL, 32'h2);
-    await_transfer();
+    place_marker();
     repeat (300)
       @(posedge clk);
     evict_stop = 0;
