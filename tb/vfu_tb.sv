@@ -368,12 +368,12 @@ module vfu_tb;
     if (pix_tready === 1'b0)
       ready_low_total++;
     ready_low_at[cycle % 8192] = ready_low_total;
+    if (!rst_n || core_in_reset)
+      return;
     if (res_tvalid === 1'b1 && res_tready !== 1'b1)
       result_hold_total++;
     if (evict_valid === 1'b1 && evict_ready !== 1'b1)
       evict_hold_total++;
-    if (!rst_n || core_in_reset)
-      return;
     if (pix_tvalid === 1'b1 && pix_tready === 1'b0) begin
       if (core_release_edges > 8)
         stalls_sure++;
