@@ -31,9 +31,10 @@ sign-off  vfu_slice    sign-off   +5.3             n/a                +8.0   n/a
 route-1   vfu_top      placement  +17.2            0                  n/a    n/a      n/a   see record       commit 3e0acd7
 route-1   vfu_top      route      -57.7            -2,377             +4.2   3,100    0     see record       commit 3e0acd7
 flat-1    both         route      -75.5            see record         -2.5   n/a      n/a   n/a              commit 41c2bdb, flat timing
+sign-off  vfu_top      sign-off   -42.3            see record         met    n/a      0     see record       commit 72f7ae8, whole run
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,
 ``synth_2.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3_slice.rst``,
 ``place_3_top.rst``, ``route_1_slice.rst``, ``route_1_top.rst``,
-``signoff_slice_1.rst`` and ``checks_1.rst``.
+``signoff_slice_1.rst``, ``signoff_top_1.rst`` and ``checks_1.rst``.
