@@ -109,7 +109,7 @@ and the bench runs are those of the top-level testbench.
      - The channels hold rows for clock buffers, repeaters and boundary
        buffers, and the clock is an H-tree from the central crossing (10).
      - top clock tree, port skew at SS
-     - open
+     - open; the H-tree is built and the port registers lie within 34 ps in the flow, the sign-off clock check of the top is pending
    * - R10
      - The planned storage alone needs about 9,500 flops a slice, so the
        planned cell area was low and the slice would sit at 59%.
@@ -238,10 +238,10 @@ and the bench runs are those of the top-level testbench.
      - The front end and the result merge exchanged allocations, ready and
        hit returns across the whole die in one cycle, which the plan forbids.
      - serious
-     - Three or four relay stages along the channels on each link. Their
-       placement along the channel is still open, see the run records.
+     - Three or four relay stages along the channels on each link, fenced
+       into windows of the central channel at the crossings (10.4).
      - placed timing at SS
-     - open
+     - closed at placement (+17.2 ps, run route-1 top)
    * - R25
      - An allocating miss passes the allocator's three registered steps, so
        its result reaches the east region three cycles after a hit's and a
