@@ -46,7 +46,7 @@ GDS_MERGE = klayout -zz -r flow/gds.py
 .PHONY: place route slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-views slice-image \
         slice-cts slice-route slice-final slice-gds \
         top-synth top-floorplan top-pdn top-scan top-place top-image top-cts top-route top-final top-gds \
-        check-floorplan count-vt slice-early top-early FORCE
+        check-floorplan count-vt ir-budget slice-early top-early FORCE
 
 place: slice-place top-place
 route: slice-route top-route
@@ -239,6 +239,11 @@ $(eval $(call back_end,vfu_top,$(TOP),$(SLICE)/vfu_slice_typical.lib $(SLICE)/vf
 check-floorplan: $(SLICE)/5_place.odb $(TOP)/5_place.odb
 	$(call stage,vfu_slice) $(PNR) scripts/check_floorplan.tcl
 	$(call stage,vfu_top) $(PNR) scripts/check_floorplan.tcl
+
+# Static IR drop of both levels added per rail, from their whole sign-off
+# runs (a missing report or a drop over 3% fails)
+ir-budget:
+	python3 scripts/ir_budget.py $(BUILD)/signoff/vfu_slice/report.json $(BUILD)/signoff/vfu_top/report.json
 
 count-vt: $(SLICE)/5_place.odb $(TOP)/5_place.odb
 	python3 scripts/count_vt.py $(SLICE)/5_place.v $(TOP)/5_place.v
