@@ -38,3 +38,9 @@ power and DRC. The slice is timed by its routed Liberty views as given, so
 paths inside it are left to the slice's own run and to flat timing. DRC ran
 on 747 of the die's 3,731 windows. The power check counts each slice with
 the 93.9 mW of its own run.
+
+The static IR drop on VDD at the top reached 2.06% (14.4 mV), above the
+top's 1% share of the 3% limit, while the slice's 0.73% and the top's
+together stay at 2.79%. When this record was written, the run had not yet
+finished its clocks, routing, constraint and exception checks, nor the IR
+drop on VSS.
