@@ -18,3 +18,9 @@ export SYNTH_VTS SYNTH_CLOCK_GATE
 # ===========================================================================
 
 PNR              = laypnr -exit
+
+# Settings that only this layout tool takes, one file per level and stage,
+# which the stage scripts source through tool_hook
+TOOL_HOOKS      ?= tools/hooks
+
+export TOOL_HOOKS
