@@ -60,24 +60,30 @@ route: slice-route top-route
 # clock tree on, $(4) layouts merged into the GDS.
 define back_end
 $(2)/cts.sum: $(2)/5_place.odb $(3) flow/cts.tcl flow/libs.tcl flow/$(1).settings.tcl \
-              flow/$(1).route_settings.tcl $$(wildcard flow/$(1).*clock.tcl) constraints/$(1).func.sdc FORCE
+              flow/$(1).route_settings.tcl $$(wildcard flow/$(1).*clock.tcl) constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).cts.tcl) FORCE
 	$$(checksum)
 $(2)/6_cts.odb: $(2)/cts.sum
 	$$(call back_stage,$(1)) $$(PNR) flow/cts.tcl > $(2)/6_cts.log 2>&1
 
 $(2)/grt.sum: $(2)/6_cts.odb flow/grt.tcl flow/libs.tcl flow/$(1).settings.tcl flow/$(1).route_settings.tcl \
-              constraints/$(1).func.sdc FORCE
+              constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).grt.tcl) FORCE
 	$$(checksum)
 $(2)/7_grt.odb: $(2)/grt.sum
 	$$(call back_stage,$(1)) $$(PNR) flow/grt.tcl > $(2)/7_grt.log 2>&1
 
 $(2)/drt.sum: $(2)/7_grt.odb flow/drt.tcl flow/libs.tcl flow/$(1).settings.tcl flow/$(1).route_settings.tcl \
-              constraints/$(1).func.sdc FORCE
+              constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).drt.tcl) FORCE
 	$$(checksum)
 $(2)/8_route.odb: $(2)/drt.sum
 	$$(call back_stage,$(1)) $$(PNR) flow/drt.tcl > $(2)/8_route.log 2>&1
 
-$(2)/final.sum: $(2)/8_route.odb flow/final.tcl flow/libs.tcl flow/$(1).settings.tcl constraints/$(1).func.sdc FORCE
+$(2)/eco.sum: $(2)/8_route.odb flow/eco.tcl flow/libs.tcl flow/$(1).settings.tcl flow/$(1).route_settings.tcl \
+              constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).eco.tcl) FORCE
+	$$(checksum)
+$(2)/8_eco.odb: $(2)/eco.sum
+	$$(call back_stage,$(1)) $$(PNR) flow/eco.tcl > $(2)/8_eco.log 2>&1
+
+$(2)/final.sum: $(2)/8_eco.odb flow/final.tcl flow/libs.tcl flow/$(1).settings.tcl constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).final.tcl) FORCE
 	$$(checksum)
 $(2)/9_final.odb: $(2)/final.sum
 	$$(call back_stage,$(1)) $$(PNR) flow/final.tcl > $(2)/9_final.log 2>&1
@@ -85,6 +91,7 @@ $(2)/9_final.odb: $(2)/final.sum
 $(2)/6_cts.def: $(2)/6_cts.odb
 $(2)/7_grt.def: $(2)/7_grt.odb
 $(2)/8_route.def: $(2)/8_route.odb
+$(2)/8_eco.def $(2)/8_eco.v: $(2)/8_eco.odb
 $(2)/9_final.def $(2)/9_final.v $(2)/9_final_SS.spef $(2)/9_final_TT.spef $(2)/9_final_FF.spef: $(2)/9_final.odb
 
 $(2)/gds.sum: $(2)/9_final.def $(4) flow/gds.py FORCE
@@ -92,7 +99,7 @@ $(2)/gds.sum: $(2)/9_final.def $(4) flow/gds.py FORCE
 $(2)/$(1).gds: $(2)/gds.sum
 	$$(call stage,$(1)) BLOCK_LAYOUTS="$(4)" $$(GDS_MERGE) > $(2)/gds.log 2>&1
 
-$(2)/6_cts.png $(2)/8_route.png $(2)/9_final.png: $(2)/%.png: $(2)/%.def flow/image.tcl
+$(2)/6_cts.png $(2)/8_route.png $(2)/8_eco.png $(2)/9_final.png: $(2)/%.png: $(2)/%.def flow/image.tcl
 	$$(call stage,$(1)) STAGE=$$* QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(2)/$$*.image.log 2>&1
 endef
 
@@ -107,7 +114,7 @@ slice-scan:      $(SLICE)/4_scan.odb
 slice-place:     $(SLICE)/5_place.odb slice-image
 slice-image:     $(SLICE)/5_place.png
 slice-cts:       $(SLICE)/6_cts.odb $(SLICE)/6_cts.png
-slice-route:     $(SLICE)/8_route.odb $(SLICE)/8_route.png
+slice-route:     $(SLICE)/8_eco.odb $(SLICE)/8_eco.png
 slice-final:     $(SLICE)/9_final.odb $(SLICE)/9_final.png
 slice-gds:       $(SLICE)/vfu_slice.gds
 slice-views:     $(SLICE)/vfu_slice.lef
@@ -140,7 +147,7 @@ $(SLICE)/4_scan.odb: $(SLICE)/scan.sum
 	$(call stage,vfu_slice) $(PNR) flow/scan.tcl > $(SLICE)/4_scan.log 2>&1
 
 $(SLICE)/place.sum: $(SLICE)/4_scan.odb flow/place.tcl flow/libs.tcl flow/vfu_slice.settings.tcl \
-                    $(wildcard flow/vfu_slice.*_place.tcl) \
+                    $(wildcard flow/vfu_slice.*_place.tcl) $(wildcard $(TOOL_HOOKS)/vfu_slice.place.tcl) \
                     constraints/vfu_slice.func.sdc FORCE
 	$(checksum)
 $(SLICE)/5_place.odb: $(SLICE)/place.sum
@@ -187,7 +194,7 @@ top-scan:      $(TOP)/4_scan.odb
 top-place:     $(TOP)/5_place.odb top-image
 top-image:     $(TOP)/5_place.png
 top-cts:       $(TOP)/6_cts.odb $(TOP)/6_cts.png
-top-route:     $(TOP)/8_route.odb $(TOP)/8_route.png
+top-route:     $(TOP)/8_eco.odb $(TOP)/8_eco.png
 top-final:     $(TOP)/9_final.odb $(TOP)/9_final.png
 top-gds:       $(TOP)/vfu_top.gds
 
@@ -219,7 +226,7 @@ $(TOP)/4_scan.odb: $(TOP)/scan.sum
 	$(call stage,vfu_top) $(PNR) flow/scan.tcl > $(TOP)/4_scan.log 2>&1
 
 $(TOP)/place.sum: $(TOP)/4_scan.odb flow/place.tcl flow/libs.tcl flow/vfu_top.settings.tcl \
-                  $(wildcard flow/vfu_top.*_place.tcl) \
+                  $(wildcard flow/vfu_top.*_place.tcl) $(wildcard $(TOOL_HOOKS)/vfu_top.place.tcl) \
                   constraints/vfu_top.func.sdc FORCE
 	$(checksum)
 $(TOP)/5_place.odb: $(TOP)/place.sum

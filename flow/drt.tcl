@@ -30,40 +30,7 @@ detailed_route \
 # Checks
 # ===========================================================================
 
-# Every marker of the router's report stands for one violation
-set violations 0
-if {[file exists $results/8_route.drc.rpt]} {
-  set report [open $results/8_route.drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
-puts "Router violations: $violations"
-
-set antennas [check_antennas -report_file $results/8_route.antenna.rpt]
-puts "Antenna violations: $antennas"
-
-# Signal nets with two or more pins and no wire
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {$pins > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-    if {$unrouted <= 20} {
-      puts "Unrouted net: [$net getName]"
-    }
-  }
-}
-puts "Unrouted nets: $unrouted"
-
-# A routed layout with violations is kept under another name for debugging,
-# so that make does not take it for the stage's result.
-if {$violations > 0 || $unrouted > 0} {
-  write_db $results/8_route.failed.odb
-  error "detailed routing left $violations violations and $unrouted unrouted nets, see $results/8_route.drc.rpt"
-}
+check_routing 8_route
 
 # ===========================================================================
 # Reports

@@ -6,7 +6,7 @@
 source flow/libs.tcl
 source flow/$level.settings.tcl
 
-read_db $results/8_route.odb
+read_db $results/8_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]

@@ -28,6 +28,21 @@ proc level_hook {step} {
   return 1
 }
 
+# Settings that only one layout tool takes stand in the folder that the
+# make include names in TOOL_HOOKS, one file per stage and level. A flow
+# run by another tool runs without them.
+proc tool_hook {step} {
+  if {![info exists ::env(TOOL_HOOKS)] || $::env(TOOL_HOOKS) eq ""} {
+    return 0
+  }
+  set script $::env(TOOL_HOOKS)/$::level.$step.tcl
+  if {![file exists $script]} {
+    return 0
+  }
+  uplevel #0 [list source $script]
+  return 1
+}
+
 # ===========================================================================
 # Physical views
 # ===========================================================================
@@ -93,4 +108,46 @@ proc report_stage {stage} {
     > $::results/$stage.paths.rpt
   report_checks -path_delay min {*}$hold_scope -group_path_count 20 -format end > $::results/$stage.hold.rpt
   report_design_area
+}
+
+# ===========================================================================
+# Routing checks
+# ===========================================================================
+
+# Router violations, antennas and unrouted nets of a routed stage. A stage
+# that fails keeps its layout under another name for debugging, so that make
+# does not take it for the stage's result.
+proc check_routing {stage} {
+  # Every marker of the router's report stands for one violation
+  set violations 0
+  if {[file exists $::results/$stage.drc.rpt]} {
+    set report [open $::results/$stage.drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+  }
+  puts "Router violations: $violations"
+
+  set antennas [check_antennas -report_file $::results/$stage.antenna.rpt]
+  puts "Antenna violations: $antennas"
+
+  # Signal nets with two or more pins and no wire
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+      if {$unrouted <= 20} {
+        puts "Unrouted net: [$net getName]"
+      }
+    }
+  }
+  puts "Unrouted nets: $unrouted"
+
+  if {$violations > 0 || $unrouted > 0} {
+    write_db $::results/$stage.failed.odb
+    error "detailed routing left $violations violations and $unrouted unrouted nets, see $::results/$stage.drc.rpt"
+  }
 }

@@ -17,6 +17,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICGx*DC_* DHL* DLL*}
 # Repair would merge the reset synchronizers' scan bypass into the gates
 # behind it, where case analysis on scan_mode no longer cuts the raw reset
 # from the logic. Their cells keep the synthesized form.
+tool_hook place
+
 set reset_sync_cells [get_cells -quiet *reset_sync/*]
 if {[llength $reset_sync_cells]} {
   set_dont_touch $reset_sync_cells

@@ -11,19 +11,19 @@ function_steps=(
   "function     make function"
 )
 
-top_last=build/vfu_top/8_route
+top_last=build/vfu_top/8_eco
 
 layout_steps=(
   "slice-route  make THREADS=8 slice-route"
   "top-route    make THREADS=8 top-route"
-  "slack        python3 scripts/check_slack.py signoff/pending build/vfu_slice/8_route.log $top_last.log"
+  "slack        python3 scripts/check_slack.py signoff/pending build/vfu_slice/8_eco.log $top_last.log"
   "slice-early  make slice-early"
   "top-early    make top-early"
   "floorplan    make check-floorplan"
   "threshold    make count-vt"
-  "scan         make scan-shift SCAN_SLICE_NETLIST=build/vfu_slice/8_route.v SCAN_TOP_NETLIST=$top_last.v"
+  "scan         make scan-shift SCAN_SLICE_NETLIST=build/vfu_slice/8_eco.v SCAN_TOP_NETLIST=$top_last.v"
   "four-state   make four-state"
-  "equivalence  make equivalence EQ_SLICE_LAST=build/vfu_slice/8_route.v EQ_TOP_LAST=$top_last.v"
+  "equivalence  make equivalence EQ_SLICE_LAST=build/vfu_slice/8_eco.v EQ_TOP_LAST=$top_last.v"
 )
 
 mkdir -p build/ci

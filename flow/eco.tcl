@@ -1,0 +1,183 @@
+# ---------------------------------------------------------------------------
+# eco.tcl
+# Repair on the routed layout's extracted parasitics
+# ---------------------------------------------------------------------------
+
+# Detailed routing lengthens wires beyond what global routing gave the last
+# repair, mostly in crowded regions. This stage times the routed layout on
+# its extracted parasitics, mends slew, capacitance, setup and hold there,
+# places the new and resized cells between the others, and routes again
+# only the nets whose pins changed or moved.
+
+source flow/libs.tcl
+source flow/$level.settings.tcl
+source flow/$level.route_settings.tcl
+
+read_db $results/8_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# Same bars as placement
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICGx*DC_* DHL* DLL*}
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The reset synchronizers keep their synthesized gates, as in placement
+set reset_sync_cells [get_cells -quiet *reset_sync/*]
+if {[llength $reset_sync_cells]} {
+  set_dont_touch $reset_sync_cells
+}
+
+tool_hook eco
+
+set block [ord::get_db_block]
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_stage 8_eco.before
+
+# ===========================================================================
+# State before the repair
+# ===========================================================================
+
+# Each cell's master and place, and each net's pins, so that the cells and
+# nets that the repair touches can be found afterwards
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+proc signal_net {net} {
+  expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[signal_net $net]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+
+global_route -start_incremental
+
+# The functional constraints hold the scan enable and scan mode at 0, and a
+# constant net gets no slew, so their buffer trees are repaired with the
+# case analysis lifted. Sign-off reads slew on them in every mode. The
+# margin covers the gap between this extraction and sign-off's.
+set test_ports [get_ports -quiet {scan_en scan_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_ports
+repair_timing -setup -repair_tns 100
+
+# On extracted wires hold is mended only where it fails. The margin of the
+# earlier stages stood in for their estimated wires, and padding every
+# narrow end here would route thousands of nets again.
+repair_timing -hold -hold_margin 0
+
+# Only new and changed cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ===========================================================================
+# Nets routed again
+# ===========================================================================
+
+# A net is routed again if it is new, if its pins changed, or if one of its
+# cells is new, resized or moved. Its old wire is removed first.
+set touched_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    dict set touched_cells $name 1
+  }
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {![signal_net $net]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "Changed cells: [dict size $touched_cells]"
+puts "Nets routed again: $rerouted"
+
+global_route -end_incremental -congestion_report_file $results/8_eco.congestion.rpt
+
+# ===========================================================================
+# Detailed routing of the changed nets
+# ===========================================================================
+
+lassign [split $routing_layers -] bottom_layer top_layer
+detailed_route \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer \
+  -output_drc $results/8_eco.drc.rpt \
+  -verbose 1
+
+check_routing 8_eco
+
+# ===========================================================================
+# Reports
+# ===========================================================================
+
+# The database is written ahead of the extraction, which drops the router's
+# patches.
+write_db      $results/8_eco.odb
+write_def     $results/8_eco.def
+write_verilog $results/8_eco.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_stage 8_eco
