@@ -69,7 +69,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=table",
+      "+test=geometry",
+      "+test=split",
+      "+test=flush",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_length",
+      "+test=registers",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
