@@ -29,13 +29,12 @@ Control logic   12 of 20           17 of 20           14
 2. Survivors
 ============
 
-Five of the seven survivors of the full draw change which brick the
+Six of the seven survivors of the full draw change which brick the
 allocator evicts, or when, and leave every result and every evicted word
 consistent: the sweep's clear of the looked-up reference bit, the clear of
 a reference bit on a served eviction and on a sweep, two bits of a set's
-last victim, and the free pool's consume flag. The other two are a write
-buffer's drain flag and an update limit bit. The bench checks the contents
-of each evicted brick, not the choice of victim, so these need tests that
-predict the victim from the replacement rules of the specification
-(section 6). The control draw's survivors are a victim-candidate select,
+last victim, and the free pool's consume flag. The seventh is a write
+buffer's drain flag. The bench checks the contents of each evicted brick,
+not the choice of victim, so these need tests that predict the victim from
+the replacement rules of the specification (section 6). The control draw's survivors are a victim-candidate select,
 the last-victim update and the probe's full flag.
