@@ -97,6 +97,10 @@ repair_timing -setup -repair_tns 100
 # narrow end here would route thousands of nets again.
 repair_timing -hold -hold_margin 0
 
+# Hold buffers can take the last picoseconds of a setup path, so setup is
+# repaired once more with every buffer kept in place.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+
 # Only new and changed cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {

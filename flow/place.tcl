@@ -35,7 +35,11 @@ level_hook pre_place
 # Global placement
 # ===========================================================================
 
-global_placement -timing_driven -skip_initial_place -density $place_density
+set place_options {}
+if {[info exists place_routability] && $place_routability} {
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven {*}$place_options -skip_initial_place -density $place_density
 level_hook post_place
 
 # ===========================================================================
