@@ -7,13 +7,16 @@
 # repair, mostly in crowded regions. This stage times the routed layout on
 # its extracted parasitics, mends slew, capacitance, setup and hold there,
 # places the new and resized cells between the others, and routes again
-# only the nets whose pins changed or moved.
+# only the nets whose pins changed or moved. It can run again on its own
+# result.
 
 source flow/libs.tcl
 source flow/$level.settings.tcl
 source flow/$level.route_settings.tcl
 
-read_db $results/8_route.odb
+set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "8_eco"}]
+read_db $results/$eco_input.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
@@ -36,16 +39,17 @@ if {[llength $reset_sync_cells]} {
 tool_hook eco
 
 set block [ord::get_db_block]
+lassign [split $routing_layers -] bottom_layer top_layer
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_stage 8_eco.before
+report_stage $eco_output.before
 
 # ===========================================================================
-# State before the repair
+# Cell and net state
 # ===========================================================================
 
 # Each cell's master and place, and each net's pins, so that the cells and
-# nets that the repair touches can be found afterwards
+# nets that a repair touches can be found afterwards
 proc cell_state {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
@@ -65,6 +69,21 @@ proc signal_net {net} {
   expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}
 }
 
+# The functional constraints hold the scan enable and scan mode at 0, and a
+# constant net gets no slew, so their buffer trees are repaired with the
+# case analysis lifted. Sign-off reads slew on them in every mode. The
+# margin covers the gap between this extraction and sign-off's.
+proc repair_limits {} {
+  set test_ports [get_ports -quiet {scan_en scan_mode}]
+  unset_case_analysis $test_ports
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 $test_ports
+}
+
+# ===========================================================================
+# State before the repair
+# ===========================================================================
+
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
@@ -81,15 +100,7 @@ foreach net [$block getNets] {
 # ===========================================================================
 
 global_route -start_incremental
-
-# The functional constraints hold the scan enable and scan mode at 0, and a
-# constant net gets no slew, so their buffer trees are repaired with the
-# case analysis lifted. Sign-off reads slew on them in every mode. The
-# margin covers the gap between this extraction and sign-off's.
-set test_ports [get_ports -quiet {scan_en scan_mode}]
-unset_case_analysis $test_ports
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 $test_ports
+repair_limits
 repair_timing -setup -repair_tns 100
 
 # On extracted wires hold is mended only where it fails. The margin of the
@@ -97,9 +108,11 @@ repair_timing -setup -repair_tns 100
 # narrow end here would route thousands of nets again.
 repair_timing -hold -hold_margin 0
 
-# Hold buffers can take the last picoseconds of a setup path, so setup is
-# repaired once more with every buffer kept in place.
+# Hold buffers can take the last picoseconds of a setup path, and setup
+# repair can leave a long net on a small driver, so setup is repaired once
+# more with every buffer kept, and the limits after it.
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_limits
 
 # Only new and changed cells move in legalization
 set locked {}
@@ -122,8 +135,8 @@ global_connect
 # Nets routed again
 # ===========================================================================
 
-# A net is routed again if it is new, if its pins changed, or if one of its
-# cells is new, resized or moved. Its old wire is removed first.
+# A net is routed again if it is new, if its pins changed, or if one of
+# its cells is new, resized or moved. Its old wire is removed first.
 set touched_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -158,20 +171,19 @@ foreach net [$block getNets] {
 puts "Changed cells: [dict size $touched_cells]"
 puts "Nets routed again: $rerouted"
 
-global_route -end_incremental -congestion_report_file $results/8_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $results/$eco_output.congestion.rpt
 
 # ===========================================================================
 # Detailed routing of the changed nets
 # ===========================================================================
 
-lassign [split $routing_layers -] bottom_layer top_layer
 detailed_route \
   -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer \
-  -output_drc $results/8_eco.drc.rpt \
+  -output_drc $results/$eco_output.drc.rpt \
   -verbose 1
 
-check_routing 8_eco
+check_routing $eco_output
 
 # ===========================================================================
 # Reports
@@ -179,9 +191,9 @@ check_routing 8_eco
 
 # The database is written ahead of the extraction, which drops the router's
 # patches.
-write_db      $results/8_eco.odb
-write_def     $results/8_eco.def
-write_verilog $results/8_eco.v
+write_db      $results/$eco_output.odb
+write_def     $results/$eco_output.def
+write_verilog $results/$eco_output.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_stage 8_eco
+report_stage $eco_output
