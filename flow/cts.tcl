@@ -172,13 +172,12 @@ level_hook post_clock
 # ===========================================================================
 
 # Port budgets count from the tree's mean arrival at the registers, so the
-# constraints are read again now that the tree stands, and after its wires
-# have parasitics. Read earlier, the budgets' reference register is chosen
-# on wireless latencies, up to 58 ps from where sign-off puts it.
-estimate_parasitics -placement
+# constraints are read again now that the tree stands.
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
 report_clock_skew -digits 1
 
 repair_timing -setup -repair_tns 100

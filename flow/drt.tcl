@@ -8,6 +8,9 @@ source flow/$level.settings.tcl
 source flow/$level.route_settings.tcl
 
 read_db $results/7_grt.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -40,7 +43,4 @@ write_def     $results/8_route.def
 write_verilog $results/8_route.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
 report_stage 8_route

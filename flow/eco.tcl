@@ -17,6 +17,9 @@ source flow/$level.route_settings.tcl
 set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "8_eco"}]
 read_db $results/$eco_input.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # Same bars as placement
@@ -33,46 +36,12 @@ if {[llength $reset_sync_cells]} {
   set_dont_touch $reset_sync_cells
 }
 
-# Buffers behind input ports stay, because setup repair would otherwise
-# take some out and leave the port on logic, which sign-off does not accept.
-set port_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend port_buffers [[$iterm getInst] getName]
-    }
-  }
-}
-if {[llength $port_buffers]} {
-  set_dont_touch [get_cells $port_buffers]
-}
-
 tool_hook eco
 
 set block [ord::get_db_block]
 lassign [split $routing_layers -] bottom_layer top_layer
 
-# The routed wires are timed through a parasitics file, as the final stage
-# and the slice's timing views read them. Handed to the timer directly, they
-# lack the coupling capacitance and read a memory's write data 0.6 ps
-# better. The port budgets' reference register is chosen when the
-# constraints are read, so they are read once the wires are extracted.
-proc time_routed {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::results/$name.spef
-  foreach spef_corner $::corners {
-    read_spef -corner $spef_corner $::results/$name.spef
-  }
-}
-
-time_routed $eco_output.before
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_stage $eco_output.before
 
 # ===========================================================================
@@ -132,7 +101,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_limits
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+repair_timing -setup -repair_tns 100
 
 # On extracted wires hold is mended only where it fails. The margin of the
 # earlier stages stood in for their estimated wires, and padding every
@@ -142,7 +111,7 @@ repair_timing -hold -hold_margin 0
 # Hold buffers can take the last picoseconds of a setup path, and setup
 # repair can leave a long net on a small driver, so setup is repaired once
 # more with every buffer kept, and the limits after it.
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_limits
 
 # Only new and changed cells move in legalization
@@ -226,5 +195,5 @@ write_db      $results/$eco_output.odb
 write_def     $results/$eco_output.def
 write_verilog $results/$eco_output.v
 
-time_routed $eco_output
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_stage $eco_output

@@ -8,6 +8,9 @@ source flow/$level.settings.tcl
 source flow/$level.route_settings.tcl
 
 read_db $results/6_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -23,16 +26,8 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The top's west region can end global routing with some overflow, which
-# detailed routing has always resolved, so overflow does not stop the stage.
-global_route -congestion_report_file $results/7_grt.congestion.rpt -verbose -allow_congestion
+global_route -congestion_report_file $results/7_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
-
-# The port budgets' reference register is chosen when the constraints are
-# read, so they are read once the routes have parasitics.
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
 report_stage 7_grt.before_repair
 
 # ===========================================================================

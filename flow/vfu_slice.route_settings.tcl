@@ -17,10 +17,6 @@ set clock_layers       M4-M6
 # Flat timing read hold inside a block 4 to 6 ps worse than the block alone
 set hold_margin        10
 
-# Setup margin of the repair on extracted wires, for the gap between this
-# extraction and sign-off's
-set eco_setup_margin   5
-
 # ===========================================================================
 # Global routing
 # ===========================================================================

@@ -17,10 +17,6 @@ set clock_layers       M4-M7
 # Hold margin of the top, as in the slice
 set hold_margin        10
 
-# Setup margin of the repair on extracted wires, for the gap between this
-# extraction and sign-off's
-set eco_setup_margin   5
-
 # ===========================================================================
 # Global routing
 # ===========================================================================
