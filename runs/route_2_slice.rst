@@ -59,3 +59,15 @@ A first version of the stage repaired hold with the 10 ps margin of the
 earlier stages. On the extracted wires that margin asked for 1,528 hold
 buffers and routed 3,677 nets again, so the stage now repairs only hold
 that fails.
+
+3. Whole sign-off run
+=====================
+
+The whole sign-off run on this layout (``signoff run
+signoff/vfu_slice.toml --record``) ended OPEN, with 26 checks passed and
+the mutant draw open (23 of 30). It recorded the slice's figures in
+``runs/signoff.csv`` (setup +5.4 ps, hold +8.3 ps, 93.6 mW, cell area
+10,449 um2). The testbench files were being extended in the working tree
+during that run, so its bench and mutant results are those of the
+committed testbench only where the two agree; the committed testbench
+gave the same mutant figures in run mutants-slice-2.

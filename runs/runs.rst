@@ -32,9 +32,19 @@ route-1   vfu_top      placement  +17.2            0                  n/a    n/a
 route-1   vfu_top      route      -57.7            -2,377             +4.2   3,100    0     see record       commit 3e0acd7
 flat-1    both         route      -75.5            see record         -2.5   n/a      n/a   n/a              commit 41c2bdb, flat timing
 sign-off  vfu_top      sign-off   -42.3            see record         met    n/a      0     see record       commit 72f7ae8, whole run
+place-4   vfu_slice    placement  +7.5             0                  n/a    n/a      n/a   21,245 (design)  commit b1a9690
+route-2   vfu_slice    route      -36.3            -443               +1.6   227      0     22,399 (design)  commit 9c75420
+route-2   vfu_slice    repair     -4.1             -10                +0.9   n/a      0     22,401 (design)  commit 9c75420
+sign-off  vfu_slice    sign-off   +5.4             n/a                +8.3   n/a      0     10,449           commit 9c75420, whole run
+route-2   vfu_top      placement  +17.8            0                  n/a    n/a      n/a   see record       commit 9c75420
+route-2   vfu_top      route      -94.9            -15,181            -1.3   1,868    0     see record       commit 9c75420
+route-2   vfu_top      repair     -0.8             -4                 +0.8   n/a      0     see record       commit 9c75420, two rounds
+route-3   vfu_top      route      -286.3           -86,204            +3.1   1,603    0     see record       not kept
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,
 ``synth_2.rst``, ``place_1.rst``, ``place_2.rst``, ``place_3_slice.rst``,
 ``place_3_top.rst``, ``route_1_slice.rst``, ``route_1_top.rst``,
-``signoff_slice_1.rst``, ``signoff_top_1.rst`` and ``checks_1.rst``.
+``signoff_slice_1.rst``, ``signoff_top_1.rst``, ``checks_1.rst``,
+``place_4_slice.rst``, ``route_2_slice.rst``, ``route_2_top.rst``,
+``route_3.rst`` and ``mutants_slice_2.rst``.

@@ -2,17 +2,19 @@ name,figure,value
 vfu_slice,bench_allocation_rate,0.0821
 vfu_slice,bench_cycles,72314
 vfu_slice,bench_evicted_bricks,3781
+vfu_slice,bench_latency_cycles,26
 vfu_slice,bench_pixels_per_lane_cycle,0.8266
 vfu_slice,bench_split_rate,0.2961
 vfu_slice,bench_stall_share,0.5865
-vfu_slice,cell_area_um2,10243.5
+vfu_slice,cell_area_um2,10448.8
 vfu_slice,core_area_um2,38432.7
 vfu_slice,die_area_um2,38857.3
 vfu_slice,excepted_endpoints,0
 vfu_slice,exceptions,2
-vfu_slice,hold_slack_ns,0.007969
+vfu_slice,hold_slack_ns,0.008256
 vfu_slice,period_ns,0.6896
-vfu_slice,power_mw,93.9337
-vfu_slice,setup_slack_ns,0.005309
+vfu_slice,power_mw,93.5631
+vfu_slice,setup_slack_ns,0.005414
 vfu_slice,synth_cells,45591
-vfu_slice,wire_length_um,771954
+vfu_slice,timed_endpoints,64174
+vfu_slice,wire_length_um,766281
