@@ -57,10 +57,10 @@ route: slice-route top-route
 
 # Clock tree, global and detailed routing, fill and hand-off views, and the
 # GDS merge of one level: $(1) level, $(2) folder, $(3) views read from the
-# clock tree on, $(4) layouts merged into the GDS, $(5) set for a second
-# round of the routed repair. The top's crowded west region needs it,
-# because nets routed again there can come out longer than their global
-# routes.
+# clock tree on, $(4) layouts merged into the GDS, $(5) set for three rounds
+# of the routed repair. The top's crowded record strips need them, because
+# nets routed again there can come out far longer than their global routes
+# (run route-4).
 define back_end
 $(2)/cts.sum: $(2)/5_place.odb $(3) flow/cts.tcl flow/libs.tcl flow/$(1).settings.tcl \
               flow/$(1).route_settings.tcl $$(wildcard flow/$(1).*clock.tcl) constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).cts.tcl) FORCE
@@ -85,7 +85,8 @@ $(2)/eco.sum: $(2)/8_route.odb flow/eco.tcl flow/libs.tcl flow/$(1).settings.tcl
 	$$(checksum)
 $(2)/8_eco.odb: $(2)/eco.sum
 	$$(if $(5),$$(call back_stage,$(1)) ECO_INPUT=8_route ECO_OUTPUT=8_eco1 $$(PNR) flow/eco.tcl > $(2)/8_eco1.log 2>&1)
-	$$(call back_stage,$(1)) ECO_INPUT=$(if $(5),8_eco1,8_route) ECO_OUTPUT=8_eco $$(PNR) flow/eco.tcl > $(2)/8_eco.log 2>&1
+	$$(if $(5),$$(call back_stage,$(1)) ECO_INPUT=8_eco1 ECO_OUTPUT=8_eco2 $$(PNR) flow/eco.tcl > $(2)/8_eco2.log 2>&1)
+	$$(call back_stage,$(1)) ECO_INPUT=$(if $(5),8_eco2,8_route) ECO_OUTPUT=8_eco $$(PNR) flow/eco.tcl > $(2)/8_eco.log 2>&1
 
 $(2)/final.sum: $(2)/8_eco.odb flow/final.tcl flow/libs.tcl flow/$(1).settings.tcl constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).final.tcl) FORCE
 	$$(checksum)
@@ -241,7 +242,7 @@ $(TOP)/5_place.png: $(TOP)/5_place.odb flow/image.tcl
 
 # The slice's typical and fast views come in at the clock tree, and its GDS
 # at the merge.
-$(eval $(call back_end,vfu_top,$(TOP),$(SLICE)/vfu_slice_typical.lib $(SLICE)/vfu_slice_fast.lib,$(SLICE)/vfu_slice.gds,second_round))
+$(eval $(call back_end,vfu_top,$(TOP),$(SLICE)/vfu_slice_typical.lib $(SLICE)/vfu_slice_fast.lib,$(SLICE)/vfu_slice.gds,three_rounds))
 
 # ===========================================================================
 # Checks

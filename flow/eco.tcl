@@ -17,10 +17,12 @@ source flow/$level.route_settings.tcl
 set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "8_eco"}]
 read_db $results/$eco_input.odb
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+if {!$eco_budgets_extracted} {
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.func.sdc
+  set_propagated_clock [all_clocks]
+}
 
 # Same bars as placement
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICGx*DC_* DHL* DLL*}
@@ -42,6 +44,15 @@ set block [ord::get_db_block]
 lassign [split $routing_layers -] bottom_layer top_layer
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen when the constraints are read. Read on the extracted wires,
+# the choice is the one that sign-off makes on the same layout.
+if {$eco_budgets_extracted} {
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.func.sdc
+  set_propagated_clock [all_clocks]
+}
 report_stage $eco_output.before
 
 # ===========================================================================
@@ -80,6 +91,59 @@ proc repair_limits {} {
   set_case_analysis 0 $test_ports
 }
 
+# Hold buffers that an earlier stage added against a reference register that
+# stood too early can now be surplus. A buffer on a path that misses setup
+# is taken out while the hold slack through it exceeds the most that one
+# buffer delays at the fast corner, plus a margin. Each removal is timed
+# again before the next.
+proc trim_hold_padding {} {
+  set most_delay 20.0
+  set margin 5.0
+  set removed 0
+  foreach inst [get_cells -quiet hold*] {
+    if {![[$inst liberty_cell] is_buffer]} {
+      continue
+    }
+    set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+    if {[get_property $output slack_max] >= 0 || [get_property $output slack_min] < $most_delay + $margin} {
+      continue
+    }
+    remove_buffers [get_full_name $inst]
+    incr removed
+  }
+  puts "Hold buffers taken out: $removed"
+}
+
+# Every data input meets only buffers or inverters, as the port environment
+# of the specification assumes. Where an earlier repair took them out, a
+# buffer is put back ahead of the repair and again after it. The test ports
+# are constant in this mode.
+proc restore_port_buffers {} {
+  set inserted 0
+  foreach port [get_ports -quiet [all_inputs -no_clocks]] {
+    if {[get_full_name $port] in {scan_en scan_mode}} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+      continue
+    }
+    set logic 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [[get_cells -of_objects $pin] liberty_cell]
+      if {!([$cell is_buffer] || [$cell is_inverter])} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name $net] \
+        -buffer_name port_buffer -net_name port_net
+      incr inserted
+    }
+  }
+  puts "Port buffers put back: $inserted"
+}
+
 # ===========================================================================
 # State before the repair
 # ===========================================================================
@@ -99,9 +163,14 @@ foreach net [$block getNets] {
 # Repair
 # ===========================================================================
 
+set setup_margin [expr {$eco_setup_margin ? [list -setup_margin $eco_setup_margin] : {}}]
 global_route -start_incremental
+if {$eco_budgets_extracted} {
+  trim_hold_padding
+}
+restore_port_buffers
 repair_limits
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$setup_margin
 
 # On extracted wires hold is mended only where it fails. The margin of the
 # earlier stages stood in for their estimated wires, and padding every
@@ -111,8 +180,9 @@ repair_timing -hold -hold_margin 0
 # Hold buffers can take the last picoseconds of a setup path, and setup
 # repair can leave a long net on a small driver, so setup is repaired once
 # more with every buffer kept, and the limits after it.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -skip_buffer_removal {*}$setup_margin
 repair_limits
+restore_port_buffers
 
 # Only new and changed cells move in legalization
 set locked {}

@@ -7,9 +7,6 @@ source flow/libs.tcl
 source flow/$level.settings.tcl
 
 read_db $results/8_eco.odb
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
@@ -63,7 +60,6 @@ foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] g
 }
 write_verilog -remove_cells $physical_only $results/9_final.v
 write_verilog -include_pwr_gnd $results/9_final.phys.v
-write_sdc $results/9_final.sdc
 
 # ===========================================================================
 # Parasitics
@@ -79,6 +75,18 @@ foreach spef_corner {SS TT FF} {
 foreach spef_corner $corners {
   read_spef -corner $spef_corner $results/9_final_$spef_corner.spef
 }
+
+# ===========================================================================
+# Constraints
+# ===========================================================================
+
+# Read once the wires have parasitics, so that the port budgets count from
+# the register that sign-off takes as the mean clock arrival. The written
+# constraints name that register.
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+write_sdc $results/9_final.sdc
 
 # ===========================================================================
 # Reports

@@ -22,3 +22,13 @@ set hold_margin        10
 # ===========================================================================
 
 set layer_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# ===========================================================================
+# Routed repair
+# ===========================================================================
+
+# The slice keeps the budget reference of its earlier stages, because its
+# sign-off timing passes and a new slice layout would move the top's
+# placement (run route-3).
+set eco_budgets_extracted  0
+set eco_setup_margin       0

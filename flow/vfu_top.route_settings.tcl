@@ -22,3 +22,15 @@ set hold_margin        10
 # ===========================================================================
 
 set layer_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# ===========================================================================
+# Routed repair
+# ===========================================================================
+
+# The earlier stages choose the port budgets' reference register before the
+# wires have parasitics, 58 ps earlier than sign-off's at the top (run
+# route-3), so the routed repair reads the constraints again on the
+# extracted wires and takes out the surplus hold padding. Its setup margin
+# covers the 6 ps by which sign-off read the input ports worse (run route-4).
+set eco_budgets_extracted  1
+set eco_setup_margin       8
