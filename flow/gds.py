@@ -86,5 +86,9 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(1)
 
-merged.write(f"{results}/{level}.gds")
+# No timestamps, so that a rebuild writes the same file and a sign-off run
+# of the slice stays valid for the top
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(f"{results}/{level}.gds", options)
 print(f"Wrote {results}/{level}.gds with {merged.cells()} cells")
