@@ -40,6 +40,10 @@ route-2   vfu_top      placement  +17.8            0                  n/a    n/a
 route-2   vfu_top      route      -94.9            -15,181            -1.3   1,868    0     see record       commit 9c75420
 route-2   vfu_top      repair     -0.8             -4                 +0.8   n/a      0     see record       commit 9c75420, two rounds
 route-3   vfu_top      route      -286.3           -86,204            +3.1   1,603    0     see record       not kept
+sign-off  vfu_top      sign-off   -52.0            see record         +1.9   n/a      0     13,335           commit 8563e03, whole run
+route-4   vfu_top      repair     +1.1             0                  +0.8   n/a      0     see record       commit d059667, three rounds
+sign-off  vfu_top      sign-off   +0.2             n/a                +1.9   n/a      n/a   see record       commit d059667, timing only
+flat-2    both         route      +0.3             see record         -6.2   n/a      n/a   n/a              commit d059667, flat timing
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,
@@ -47,4 +51,5 @@ The records of these runs are in this folder: ``synth_1.rst``,
 ``place_3_top.rst``, ``route_1_slice.rst``, ``route_1_top.rst``,
 ``signoff_slice_1.rst``, ``signoff_top_1.rst``, ``checks_1.rst``,
 ``place_4_slice.rst``, ``route_2_slice.rst``, ``route_2_top.rst``,
-``route_3.rst`` and ``mutants_slice_2.rst``.
+``route_3.rst``, ``mutants_slice_2.rst``, ``signoff_top_2.rst``,
+``route_4_top.rst`` and ``checks_2.rst``.
