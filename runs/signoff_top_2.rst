@@ -45,9 +45,11 @@ without timestamps.
 2. Static IR drop
 =================
 
-The drop is local. Summed in boxes of 100 x 100 um, the mean drop on VDD is
-under 0.9 mV everywhere, and the worst points are single cells far from an
-M5 strap of their net:
+This run counted no power for the slices (35.2 mW in all), because the
+slice's GDS no longer matched its own run. With the slices' power the drop
+is 2.06% on VDD (run sign-off-top-3). Without it the drop is local. Summed
+in boxes of 100 x 100 um, the mean drop on VDD is under 0.9 mV everywhere,
+and the worst points are single cells far from an M5 strap of their net:
 
 ============================ ========== ===================================================
 Place                        Drop       Cause
@@ -59,8 +61,8 @@ Central channel, x = 259 um  8.0 mV     the slice halos cut the channel's outer 
 West region, x = 40-51 um    3.6 mV     clock leaf buffers between the straps
 ============================ ========== ===================================================
 
-Straps at half the pitch were tried in run route-4 and made the top
-unroutable, so the drop stays open in ``signoff/pending``.
+Straps at half the pitch were tried in run route-4 against these spots and
+made the top unroutable.
 
 3. Passed
 =========
