@@ -965,4 +965,129 @@ package vfu_reference;
     endfunction
   endclass
 
+  // -------------------------------------------------------------------------
+  // Replacement policy of one brick-table set
+  // -------------------------------------------------------------------------
+
+  typedef struct {
+    bit [29:0] brick[4];
+    bit        valid[4];
+    int        last;
+  } way_layout;
+
+  // The way that a miss takes in a set with an invalid way, and the last
+  // victim after a reset, are left open, so every layout that the evictions
+  // seen so far allow stays a candidate. Reference bits follow from the
+  // hits and misses alone. The sweeper must be idle while a set is followed.
+  // A set whose eviction broke the rules is no longer followed.
+  class set_policy;
+    int          index;
+    bit          lost;
+    bit [29:0]   resident[$];
+    bit          referenced[bit [29:0]];
+    way_layout   layouts[$];
+
+    function new(int set_index);
+      index = set_index;
+      lost = 0;
+      for (int last = 0; last < 4; last++) begin
+        way_layout layout;
+        foreach (layout.brick[w]) begin
+          layout.brick[w] = '0;
+          layout.valid[w] = 0;
+        end
+        layout.last = last;
+        layouts.push_back(layout);
+      end
+    endfunction
+
+    function bit full();
+      return resident.size() == 4;
+    endfunction
+
+    function void hit(bit [29:0] brick);
+      referenced[brick] = 1;
+    endfunction
+
+    // Victim that a layout names for a miss into the full set
+    function int victim_way(way_layout layout, bit wrap);
+      if (wrap)
+        return (layout.last + 1) % 4;
+      for (int w = 0; w < 4; w++)
+        if (!referenced[layout.brick[w]])
+          return w;
+      return -1;
+    endfunction
+
+    // Miss of a new brick and the brick that it evicted, if any. The result
+    // is the reason for a failure, or empty.
+    function string miss(bit [29:0] brick, bit evicted, bit [29:0] victim);
+      way_layout kept[$];
+      bit [29:0] named[$];
+      string     allowed = "";
+      bit        wrap = 1;
+
+      if (!full()) begin
+        if (evicted)
+          return $sformatf("%s evicted by a miss into a set with an invalid way", brick_text(victim));
+        foreach (layouts[i])
+          for (int w = 0; w < 4; w++)
+            if (!layouts[i].valid[w]) begin
+              way_layout layout = layouts[i];
+              layout.brick[w] = brick;
+              layout.valid[w] = 1;
+              kept.push_back(layout);
+            end
+        layouts = kept;
+        resident.push_back(brick);
+        referenced[brick] = 1;
+        return "";
+      end
+
+      foreach (resident[i])
+        if (!referenced[resident[i]])
+          wrap = 0;
+      foreach (layouts[i]) begin
+        int        way = victim_way(layouts[i], wrap);
+        way_layout layout = layouts[i];
+        if (evicted && layout.brick[way] == victim) begin
+          layout.brick[way] = brick;
+          layout.last = way;
+          kept.push_back(layout);
+        end
+        else begin
+          bit known = 0;
+          foreach (named[n])
+            known |= named[n] == layout.brick[way];
+          if (!known)
+            named.push_back(layout.brick[way]);
+        end
+      end
+      foreach (named[n])
+        allowed = {allowed, n == 0 ? "" : " or ", brick_text(named[n])};
+      if (!evicted)
+        return $sformatf("a miss into the full set evicted nothing, %s expected", allowed);
+      if (kept.size() == 0) begin
+        string rule = "first way with a clear reference bit";
+        if (wrap)
+          rule = "every reference bit set";
+        return $sformatf("%s evicted, %s expected (%s)", brick_text(victim), allowed, rule);
+      end
+
+      layouts = kept;
+      if (wrap)
+        foreach (resident[i])
+          referenced[resident[i]] = 0;
+      foreach (resident[i])
+        if (resident[i] == victim) begin
+          resident.delete(i);
+          break;
+        end
+      referenced.delete(victim);
+      resident.push_back(brick);
+      referenced[brick] = 1;
+      return "";
+    endfunction
+  endclass
+
 endpackage

@@ -157,6 +157,8 @@ module vfu_tb;
   bit           evict_stop;
   bit [127:0]   evict_words[8];
   int           evict_count;
+  bit           policy_watch;
+  bit [29:0]    departed[$];
 
   // resets
   int           core_reset_edges;
@@ -342,8 +344,13 @@ module vfu_tb;
       return;
     end
     if (evict_count == 8) begin
+      bit [31:0] coord;
       evict_count = 0;
       evictions_seen++;
+      for (int b = 0; b < 8; b++)
+        coord[4 * b +: 4] = evict_words[b][127:124];
+      if (policy_watch)
+        departed.push_back(coord[29:0]);
       model.evict(evict_words);
     end
   endfunction
@@ -1105,6 +1112,152 @@ module vfu_tb;
     await_results();
   endtask
 
+  // =========================================================================
+  // Replacement policy
+  // =========================================================================
+
+  // Sixty-two full sets leave eight bricks of the slice free, more than the
+  // sweeper keeps in reserve, so no sweep clears a reference bit or takes a
+  // brick while the sets are followed.
+  localparam int POLICY_SETS  = 62;
+  localparam int POLICY_STEPS = 13;
+
+  // A step is a miss of a new brick into every followed set (0), or hits on
+  // resident bricks picked by a mask over their order of arrival. Once the
+  // sets are full, two misses take the first way with a clear reference bit
+  // and four find every bit set. The last three of these come after victims
+  // in three different ways, so each bit of the last victim is seen at 0
+  // and at 1.
+  localparam int POLICY_PLAN[POLICY_STEPS] = '{0, 0, 0, 0, 0, 0, 1, 0, 0, 7, 0, 7, 0};
+
+  function automatic bit [29:0] policy_brick(int set, int arrival);
+    return brick_in(0, 0, set, 750, 750, 40 + arrival);
+  endfunction
+
+  // Every eviction must come from a miss of this step into a full set, and
+  // must be the victim that the set's reference bits and last victim name.
+  task automatic policy_step(camera view, set_policy sets[$], int mask, int arrival);
+    bit [159:0] pixels[$];
+    bit [29:0]  added[int];
+    bit [29:0]  victims[int];
+    int         expected = 0;
+    int         waited = 0;
+
+    departed.delete();
+    foreach (sets[i]) begin
+      if (sets[i].lost)
+        continue;
+      if (mask == 0) begin
+        added[i] = policy_brick(sets[i].index, arrival);
+        pixels.push_back(aimed_random(view, added[i], dice.below(8)));
+        if (sets[i].full())
+          expected++;
+      end
+      else
+        for (int age = 0; age < 4; age++)
+          if (mask[age]) begin
+            pixels.push_back(aimed_random(view, sets[i].resident[age], dice.below(8)));
+            sets[i].hit(sets[i].resident[age]);
+          end
+    end
+
+    // The sets take their turns in a new order every step, so that the time
+    // from one lookup of a set to the next is not the same each time
+    for (int p = pixels.size() - 1; p > 0; p--) begin
+      int         other = dice.below(p + 1);
+      bit [159:0] held = pixels[p];
+      pixels[p] = pixels[other];
+      pixels[other] = held;
+    end
+    for (int p = 0; p < pixels.size(); p += 2)
+      queue_pixels(pixels[p], p + 1 < pixels.size() ? pixels[p + 1] : no_return());
+    await_results();
+    while (departed.size() < expected && waited < 6000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (16)
+      @(posedge clk);
+
+    foreach (departed[e]) begin
+      bit [29:0] brick = departed[e];
+      int        owner = set_of(brick) - sets[0].index;
+      if (slice_of(brick) != 0 || owner < 0 || owner >= sets.size() || mask != 0) begin
+        fail($sformatf("%s evicted with no miss of this step into its set", brick_text(brick)));
+        continue;
+      end
+      if (sets[owner].lost)
+        continue;
+      if (victims.exists(owner))
+        fail($sformatf("one miss into set %0d of slice 0 evicted %s and %s", sets[owner].index,
+                       brick_text(victims[owner]), brick_text(brick)));
+      victims[owner] = brick;
+    end
+    if (mask != 0)
+      return;
+
+    foreach (added[i]) begin
+      string problem = sets[i].miss(added[i], victims.exists(i), victims.exists(i) ? victims[i] : '0);
+      if (problem != "") begin
+        fail($sformatf("miss of %s into set %0d of slice 0: %s", brick_text(added[i]), sets[i].index, problem));
+        sets[i].lost = 1;
+      end
+    end
+  endtask
+
+  // Two hits a beat on one bank, from eight bricks in turn, keep the bank
+  // busy with reads, so its write buffer fills and must drain before a read.
+  // The allocations between them leave initialization words waiting on the
+  // bank as well.
+  task automatic bank_bursts(camera view);
+    bit [29:0] bricks[8];
+    int        fresh = 0;
+
+    foreach (bricks[k]) begin
+      bricks[k] = brick_in(0, 0, k, 750, 750, 60);
+      queue_pixels(aimed_random(view, bricks[k], k), no_return());
+    end
+    await_results();
+
+    for (int bank = 0; bank < 8; bank++)
+      for (int beat = 0; beat < 12; beat++) begin
+        queue_pixels(aimed_random(view, bricks[(2 * beat) % 8], bank),
+                     aimed_random(view, bricks[(2 * beat + 1) % 8], bank));
+        if (beat % 3 == 2)
+          queue_pixels(aimed_random(view, brick_in(0, 0, 8 + fresh++, 750, 750, 61), dice.below(8)), no_return());
+      end
+    await_results();
+  endtask
+
+  // Every set of slice 0 is followed in one of three groups, each from a
+  // core reset
+  task automatic replacement_policy(camera view, int frame);
+    for (int first = 0; first < vfu_pkg::SETS; first += POLICY_SETS) begin
+      set_policy sets[$];
+      int        arrival = 0;
+
+      pulse_core_reset(CORE_RESET_CYCLES);
+      await_ready();
+      queue_header(view, frame + first);
+      for (int set = first; set < first + POLICY_SETS && set < vfu_pkg::SETS; set++) begin
+        set_policy followed = new(set);
+        sets.push_back(followed);
+      end
+
+      policy_watch = 1;
+      foreach (POLICY_PLAN[step]) begin
+        policy_step(view, sets, POLICY_PLAN[step], arrival);
+        if (POLICY_PLAN[step] == 0)
+          arrival++;
+      end
+      policy_watch = 0;
+      $display("table: sets %0d to %0d of slice 0 followed", first, sets[sets.size() - 1].index);
+    end
+
+    $display("table: one bank read and written from eight bricks");
+    bank_bursts(view);
+  endtask
+
   task automatic run_table();
     camera view = directed_view(1600.0, 1488.0, 36.0);
     bit [29:0] first;
@@ -1197,6 +1350,9 @@ module vfu_tb;
       await_results();
       flush();
     end
+
+    $display("table: replacement order in slice 0");
+    replacement_policy(view, 5);
 
     $display("table: updates right after a core reset");
     pulse_core_reset(CORE_RESET_CYCLES + 4);
@@ -2265,6 +2421,7 @@ module vfu_tb;
     evict_ready_percent = 100;
     evict_stop = 0;
     evict_count = 0;
+    policy_watch = 0;
     core_reset_edges = 0;
     core_release_edges = 0;
     core_in_reset = 1;
