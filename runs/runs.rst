@@ -53,4 +53,4 @@ The records of these runs are in this folder: ``synth_1.rst``,
 ``signoff_slice_1.rst``, ``signoff_top_1.rst``, ``checks_1.rst``,
 ``place_4_slice.rst``, ``route_2_slice.rst``, ``route_2_top.rst``,
 ``route_3.rst``, ``mutants_slice_2.rst``, ``signoff_top_2.rst``,
-``route_4_top.rst``, ``checks_2.rst`` and ``signoff_top_3.rst``.
+``route_4_top.rst``, ``checks_2.rst``, ``signoff_top_3.rst`` and ``mutants_slice_3.rst``.
