@@ -44,6 +44,7 @@ sign-off  vfu_top      sign-off   -52.0            see record         +1.9   n/a
 route-4   vfu_top      repair     +1.1             0                  +0.8   n/a      0     see record       commit d059667, three rounds
 sign-off  vfu_top      sign-off   +0.2             n/a                +1.9   n/a      n/a   see record       commit d059667, timing only
 flat-2    both         route      +0.3             see record         -6.2   n/a      n/a   n/a              commit d059667, flat timing
+sign-off  vfu_slice    sign-off   +5.4             n/a                +8.3   n/a      0     10,449           commit 6a19ab4, whole run
 sign-off  vfu_top      sign-off   +0.2             n/a                +1.9   n/a      0     13,241           commit 6a19ab4, whole run
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
@@ -53,4 +54,5 @@ The records of these runs are in this folder: ``synth_1.rst``,
 ``signoff_slice_1.rst``, ``signoff_top_1.rst``, ``checks_1.rst``,
 ``place_4_slice.rst``, ``route_2_slice.rst``, ``route_2_top.rst``,
 ``route_3.rst``, ``mutants_slice_2.rst``, ``signoff_top_2.rst``,
-``route_4_top.rst``, ``checks_2.rst``, ``signoff_top_3.rst`` and ``mutants_slice_3.rst``.
+``route_4_top.rst``, ``checks_2.rst``, ``signoff_top_3.rst``, ``mutants_slice_3.rst`` and
+``signoff_slice_3.rst``.
