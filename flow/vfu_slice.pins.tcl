@@ -62,6 +62,17 @@ set m6_offset 0.016
 set strap_extent [expr {2 * $m6_width + $strap_spacing}]
 set strap_clear  0.1
 
+# An M6 pin also moves to M4 when its track leaves less than one M6 pitch
+# to a strap, above or below. Pins 0.013 to 0.059 um from a strap broke
+# the spacing and end-of-line rules on the 186 um slice of revision B.
+set pin_clear    0.064
+
+proc strap_gap {y} {
+  global strap_low strap_extent m6_pitch
+  set into [expr {$y - $strap_low - floor(($y - $strap_low) / $m6_pitch) * $m6_pitch}]
+  return [expr {min($into - $strap_extent, $m6_pitch - $into) - 0.016}]
+}
+
 set step [expr {($pin_band_high - $pin_band_low) / ([llength $rows] - 1)}]
 set index 0
 set last_m4 -1
@@ -72,6 +83,10 @@ foreach row $rows {
     set layer M6
     set into [expr {fmod($y - $strap_low, $m6_pitch)}]
     if {$into > -$strap_clear && $into < $strap_extent + $strap_clear} {
+      set layer M4
+    }
+    set snapped [expr {$m6_offset + round(($y - $m6_offset) / $m6_track) * $m6_track}]
+    if {[strap_gap $snapped] < $pin_clear} {
       set layer M4
     }
   }
