@@ -13,8 +13,27 @@ RTL_LIST     ?= rtl/files.f
 
 export PLATFORM_DIR THREADS
 
-SLICE := $(BUILD)/vfu_slice
-TOP   := $(BUILD)/vfu_top
+# Revision B (REVISION=b) places and routes revision A's netlist, taken
+# after its scan stitching, on the shorter outline, in folders of its own.
+REVISION ?= a
+export REVISION
+
+ifeq ($(REVISION),b)
+SLICE         := $(BUILD)/revb/vfu_slice
+TOP           := $(BUILD)/revb/vfu_top
+SLICE_NETLIST := $(BUILD)/vfu_slice/4_scan.v
+TOP_NETLIST   := $(BUILD)/vfu_top/4_scan.v
+CONFIG        := _revb
+else
+SLICE         := $(BUILD)/vfu_slice
+TOP           := $(BUILD)/vfu_top
+SLICE_NETLIST := $(SLICE)/1_synth.v
+TOP_NETLIST   := $(TOP)/1_synth.v
+CONFIG        :=
+endif
+
+FOLDER_vfu_slice := $(SLICE)
+FOLDER_vfu_top   := $(TOP)
 
 RTL := $(RTL_LIST) $(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_LIST) 2>/dev/null)
 
@@ -30,7 +49,7 @@ define checksum
 endef
 
 # Stage scripts run from the repository root, with the level's folder
-stage = LEVEL=$(1) RESULTS=$(BUILD)/$(1) SLICE_LEF=$(SLICE)/vfu_slice.lef SLICE_LIB=$(SLICE)/vfu_slice_slow.lib \
+stage = LEVEL=$(1) RESULTS=$(FOLDER_$(1)) SLICE_LEF=$(SLICE)/vfu_slice.lef SLICE_LIB=$(SLICE)/vfu_slice_slow.lib \
         SLICE_LIB_TYPICAL=$(SLICE)/vfu_slice_typical.lib SLICE_LIB_FAST=$(SLICE)/vfu_slice_fast.lib
 
 # From the clock tree on, each stage times SS and FF in one session
@@ -46,7 +65,7 @@ GDS_MERGE = klayout -zz -r flow/gds.py
 .PHONY: place route slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-views slice-image \
         slice-cts slice-route slice-final slice-gds \
         top-synth top-floorplan top-pdn top-scan top-place top-image top-cts top-route top-final top-gds \
-        check-floorplan count-vt ir-budget slice-early top-early FORCE
+        check-floorplan count-vt ir-budget compare-pins compare-pins-moved slice-early top-early FORCE
 
 place: slice-place top-place
 route: slice-route top-route
@@ -132,13 +151,13 @@ $(SLICE)/1_synth.v: $(SLICE)/synth.sum
 	SYNTH_MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
 	$(SYNTH) > $(SLICE)/1_synth.log 2>&1
 
-$(SLICE)/floorplan.sum: $(SLICE)/1_synth.v flow/floorplan.tcl flow/libs.tcl flow/scan_swap.tcl \
+$(SLICE)/floorplan.sum: $(SLICE_NETLIST) flow/floorplan.tcl flow/libs.tcl flow/scan_swap.tcl \
                         flow/vfu_slice.settings.tcl flow/vfu_slice.macros.tcl flow/vfu_slice.pins.tcl \
                         flow/vfu_slice.regions.tcl \
                         constraints/vfu_slice.func.sdc FORCE
 	$(checksum)
 $(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.sum
-	$(call stage,vfu_slice) $(PNR) flow/floorplan.tcl > $(SLICE)/2_floorplan.log 2>&1
+	$(call stage,vfu_slice) FROZEN_NETLIST=$(SLICE_NETLIST) $(PNR) flow/floorplan.tcl > $(SLICE)/2_floorplan.log 2>&1
 
 $(SLICE)/pdn.sum: $(SLICE)/2_floorplan.odb flow/pdn.tcl flow/libs.tcl flow/vfu_slice.grid.tcl flow/vfu_slice.settings.tcl FORCE
 	$(checksum)
@@ -212,12 +231,12 @@ $(TOP)/1_synth.v: $(TOP)/synth.sum
 	SYNTH_SDC=constraints/vfu_top.func.sdc SYNTH_MACRO_LIBS=$(SLICE)/vfu_slice_slow.lib \
 	$(SYNTH) > $(TOP)/1_synth.log 2>&1
 
-$(TOP)/floorplan.sum: $(TOP)/1_synth.v $(SLICE_VIEWS) flow/floorplan.tcl flow/libs.tcl flow/scan_swap.tcl \
+$(TOP)/floorplan.sum: $(TOP_NETLIST) $(SLICE_VIEWS) flow/floorplan.tcl flow/libs.tcl flow/scan_swap.tcl \
                       flow/vfu_top.settings.tcl flow/vfu_top.macros.tcl flow/vfu_top.pins.tcl \
                       flow/vfu_top.regions.tcl constraints/vfu_top.func.sdc FORCE
 	$(checksum)
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum
-	$(call stage,vfu_top) $(PNR) flow/floorplan.tcl > $(TOP)/2_floorplan.log 2>&1
+	$(call stage,vfu_top) FROZEN_NETLIST=$(TOP_NETLIST) $(PNR) flow/floorplan.tcl > $(TOP)/2_floorplan.log 2>&1
 
 $(TOP)/pdn.sum: $(TOP)/2_floorplan.odb flow/pdn.tcl flow/libs.tcl flow/vfu_top.grid.tcl flow/vfu_top.settings.tcl FORCE
 	$(checksum)
@@ -245,6 +264,20 @@ $(TOP)/5_place.png: $(TOP)/5_place.odb flow/image.tcl
 $(eval $(call back_end,vfu_top,$(TOP),$(SLICE)/vfu_slice_typical.lib $(SLICE)/vfu_slice_fast.lib,$(SLICE)/vfu_slice.gds,three_rounds))
 
 # ===========================================================================
+# Frozen netlists for revision B
+# ===========================================================================
+
+ifeq ($(REVISION),b)
+$(SLICE_NETLIST) $(TOP_NETLIST): FORCE
+	$(MAKE) REVISION=a $@
+else
+$(SLICE)/4_scan.v: $(SLICE)/4_scan.odb flow/netlist.tcl
+	$(call stage,vfu_slice) NETLIST_STAGE=4_scan $(PNR) flow/netlist.tcl > $(SLICE)/4_scan.netlist.log 2>&1
+$(TOP)/4_scan.v: $(TOP)/4_scan.odb flow/netlist.tcl
+	$(call stage,vfu_top) NETLIST_STAGE=4_scan $(PNR) flow/netlist.tcl > $(TOP)/4_scan.netlist.log 2>&1
+endif
+
+# ===========================================================================
 # Checks
 # ===========================================================================
 
@@ -255,7 +288,25 @@ check-floorplan: $(SLICE)/5_place.odb $(TOP)/5_place.odb
 # Static IR drop of both levels added per rail, from their whole sign-off
 # runs (a missing report or a drop over 3% fails)
 ir-budget:
-	python3 scripts/ir_budget.py $(BUILD)/signoff/vfu_slice/report.json $(BUILD)/signoff/vfu_top/report.json
+	python3 scripts/ir_budget.py $(BUILD)/signoff/vfu_slice$(CONFIG)/report.json $(BUILD)/signoff/vfu_top$(CONFIG)/report.json
+
+# West, east and south pins of the two revisions' tops, and the order of
+# their north pins
+PINS_BASE     ?= $(BUILD)/vfu_top/9_final.def
+PINS_REVISION ?= $(BUILD)/revb/vfu_top/9_final.def
+
+compare-pins:
+	python3 scripts/compare_pins.py $(PINS_BASE) $(PINS_REVISION)
+
+# Bad input, which must fail: revision A's top with its first west pin
+# moved one track (48 nm) north
+compare-pins-moved:
+	@mkdir -p $(BUILD)/checks/pins
+	python3 -c "import re,sys; t=open(sys.argv[1]).read(); \
+	  m=re.search(r'(- pix_\S+ .*?PLACED \( \d+ )(\d+)', t, re.S); \
+	  sys.stdout.write(t[:m.start(2)] + str(int(m.group(2)) + 48) + t[m.end(2):])" \
+	  $(PINS_BASE) > $(BUILD)/checks/pins/moved.def
+	! python3 scripts/compare_pins.py $(PINS_BASE) $(BUILD)/checks/pins/moved.def
 
 count-vt: $(SLICE)/5_place.odb $(TOP)/5_place.odb
 	python3 scripts/count_vt.py $(SLICE)/5_place.v $(TOP)/5_place.v
@@ -265,10 +316,10 @@ $(SLICE)/5_place.def: $(SLICE)/5_place.odb
 $(TOP)/5_place.def: $(TOP)/5_place.odb
 
 slice-early: $(SLICE)/5_place.def
-	signoff run signoff/vfu_slice.toml --early $< --out $(BUILD)/signoff/vfu_slice.early
+	signoff run signoff/vfu_slice$(CONFIG).toml --early $< --out $(BUILD)/signoff/vfu_slice$(CONFIG).early
 
 top-early: $(TOP)/5_place.def
-	signoff run signoff/vfu_top.toml --early $< --out $(BUILD)/signoff/vfu_top.early
+	signoff run signoff/vfu_top$(CONFIG).toml --early $< --out $(BUILD)/signoff/vfu_top$(CONFIG).early
 
 # ===========================================================================
 # Function and integration

@@ -6,7 +6,10 @@
 source flow/libs.tcl
 source flow/$level.settings.tcl
 
-read_verilog $results/1_synth.v
+# Revision B starts from revision A's netlist after the scan swap and
+# stitching, so that the two differ only in buffers and cell sizes.
+set netlist [expr {$revision eq "a" ? "$results/1_synth.v" : $::env(FROZEN_NETLIST)}]
+read_verilog $netlist
 link_design $level
 read_sdc constraints/$level.func.sdc
 
@@ -43,6 +46,8 @@ tapcell -distance $tap_distance \
 # Scan flops
 # ===========================================================================
 
-source flow/scan_swap.tcl
+if {$revision eq "a"} {
+  source flow/scan_swap.tcl
+}
 
 write_db $results/2_floorplan.odb

@@ -14,6 +14,9 @@ set vts      {L R SL}
 set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set corners  [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
 
+# Revision B is the same netlist on a die whose north strip is taken away
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "a"}]
+
 set_thread_count $::env(THREADS)
 
 # Level hooks: flow/LEVEL.STEP.tcl, sourced where a stage names STEP. The

@@ -12,7 +12,9 @@ source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers
 
 global_placement -skip_io -density $place_density
-source flow/scan_stitch.tcl
+if {$revision eq "a"} {
+  source flow/scan_stitch.tcl
+}
 global_connect
 
 write_db $results/4_scan.odb

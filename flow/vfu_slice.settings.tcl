@@ -13,8 +13,10 @@
 # whose die must be 2.2 times as wide as tall with two rows of four slices:
 # a nearly square slice leaves about 80 um of die width for the west and
 # east regions. Sizes are whole sites (0.054 um) and rows (0.270 um).
+# Revision B gives up half of the north strip in each slice row, 46 rows,
+# which raises the utilization to about 57.6%.
 set die_width       195.804
-set die_height      198.450
+set die_height      [dict get {a 198.450 b 186.030} $revision]
 
 # The rows stop short of the die edge, so the rails do not become pins.
 set core_margin     0.54

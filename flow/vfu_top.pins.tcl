@@ -75,7 +75,7 @@ proc spread_pins {pins edge layer from to} {
   }
 }
 
-set ceiling   [expr {$pin_ceiling * $die_height}]
+set ceiling   [expr {$pin_ceiling * $base_height}]
 set east_edge [expr {$die_width - $east_width}]
 set margin    4.0
 

@@ -24,8 +24,11 @@ set east_width     [expr {556 * $site_width}]
 # The rows stop short of the die edge, so the rails do not become pins.
 set core_margin    0.54
 
+# Revision B keeps the width of revision A, whose slices were 198.45 um
+# tall, and lowers the north edge with the slices.
+set base_height    [expr {2 * 198.450 + $channel_y + 2 * $core_margin}]
 set die_height     [expr {2 * $slice_height + $channel_y + 2 * $core_margin}]
-set die_width      [expr {round(2.2 * $die_height / $site_width) * $site_width}]
+set die_width      [expr {round(2.2 * $base_height / $site_width) * $site_width}]
 set west_width     [expr {$die_width - $east_width - 4 * $slice_width - 3 * $channel_x}]
 
 set macro_halo     1.0
@@ -44,8 +47,9 @@ set port_strip     3.0
 set record_strip   8.0
 set pin_box        5.0
 
-# West, east and south pins stay below this share of the die height, clear
-# of the strip that the north neighbour takes later.
+# West, east and south pins stay below this share of revision A's die
+# height, clear of the strip that the north neighbour takes in revision B,
+# so both revisions place them alike.
 set pin_ceiling    0.88
 
 # ===========================================================================

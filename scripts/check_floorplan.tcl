@@ -35,10 +35,12 @@ proc um {value} {
 # Limits of each level
 # ===========================================================================
 
-set limits {
-  vfu_slice {top_layer M6 util_low 48.0 util_high 60.0 macros {fakeram_256x128 8 fakeregfile_128x64 {2 4}}}
+# Revision B's slices may reach 65% utilization
+set slice_high [dict get {a 60.0 b 65.0} $revision]
+set limits [subst {
+  vfu_slice {top_layer M6 util_low 48.0 util_high $slice_high macros {fakeram_256x128 8 fakeregfile_128x64 {2 4}}}
   vfu_top   {top_layer M7 util_low 0.0  util_high 100.0 macros {vfu_slice 8}}
-}
+}]
 set limit [dict get $limits $level]
 
 # ===========================================================================
@@ -199,7 +201,8 @@ if {$level eq "vfu_slice"} {
   verdict [expr {[llength $unmatched] == 0}] "pin heights" "[llength $unmatched] east pins with no west pin level with them"
 } else {
   # Each interface on its own edge, and west, east and south pins below 90%
-  # of the die height
+  # of revision A's die height, which revision B shares
+  set pin_height $base_height
   set east_start [um [expr {[$die xMax]}]]
   set slices [dict get $macros vfu_slice]
   set columns [lsort -integer -unique [lmap inst $slices { [$inst getBBox] xMin }]]
@@ -243,7 +246,7 @@ if {$level eq "vfu_slice"} {
     if {$rule eq "" || $side ne $edge || $along < $low || $along > $high} {
       lappend misplaced $name
     }
-    if {$side in {west east south} && $y > 0.9 * $height} {
+    if {$side in {west east south} && $y > 0.9 * $pin_height} {
       lappend too_high $name
     }
   }
