@@ -250,3 +250,17 @@ and the bench runs are those of the top-level testbench.
      - Accepted. The latency run measures the bound on such beats (7.4).
      - bench run latency
      - open
+   * - R26
+     - The allocator's choice excludes a way that the take cycle's table
+       write rewrote. Without the exclusion, a decision that puts a reserved
+       brick into a victim's way, followed in the next cycle by a retake of
+       the other lane whose view still shows the victim, could evict that
+       brick twice. The pipeline model never reaches this case at its size,
+       and passes with the exclusion removed.
+     - serious
+     - The RTL has the exclusion. A directed test is still needed: misses E
+       (lane 0) and F (lane 1) into one set with one empty way in one
+       record, and a lane 0 miss G right behind E, with every result and
+       evicted brick compared with an in-order model.
+     - none yet (protocol model, section 3, shows the gap)
+     - open

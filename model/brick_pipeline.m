@@ -1,6 +1,6 @@
 -- ---------------------------------------------------------------------------
 -- brick_pipeline.m
--- Slice probe and update pipeline, cycle by cycle
+-- Slice probe, allocator and update pipeline, cycle by cycle
 -- ---------------------------------------------------------------------------
 
 -- ===========================================================================
@@ -8,33 +8,34 @@
 -- ===========================================================================
 
 const
-  LANE_COUNT     : 2;
-  SET_COUNT      : 1;
-  WAY_COUNT      : 2;
-  BRICK_COUNT    : 3;
-  KEY_COUNT      : 3;
-  PENDING_DEPTH  : 2;
-  BUFFER_DEPTH   : 2;
-  EVICT_DEPTH    : 2;
-  VALUE_MOD      : 2;
-  FREE_RESERVE   : 1;
-  VISIBLE_DELAY  : 1;
+  LANE_COUNT    : 2;
+  WAY_COUNT     : 2;
+  BRICK_COUNT   : 3;
+  KEY_COUNT     : 3;
+  QUEUE_DEPTH   : 2;
+  VALUE_MOD     : 2;
+  FREE_RESERVE  : 1;
 
-  GRANT_EVICTOR  : 2;
-  GRANT_DRAIN    : 3;
+  -- Updates in flight between the read stage and the write-back. Deeper
+  -- lanes do not finish within the run limit.
+  LANE0_LIMIT   : 2;
+  LANE1_LIMIT   : 3;
+  SLICE_LIMIT   : 3;
+
+  GRANT_EVICTOR : 2;
+  GRANT_IDLE    : 3;
 
 type
-  lane_t    : 0..LANE_COUNT-1;
-  set_t     : 0..SET_COUNT-1;
-  way_t     : 0..WAY_COUNT-1;
-  brick_t   : 0..BRICK_COUNT-1;
-  key_t     : 0..KEY_COUNT-1;
-  value_t   : 0..VALUE_MOD-1;
-  search_t  : -1..WAY_COUNT-1;
-  option_t  : -1..BRICK_COUNT-1;
-  grant_t   : 0..3;
-  push_t    : 0..2;
-  age_t     : 0..VISIBLE_DELAY;
+  lane_t   : 0..LANE_COUNT-1;
+  way_t    : 0..WAY_COUNT-1;
+  brick_t  : 0..BRICK_COUNT-1;
+  key_t    : 0..KEY_COUNT-1;
+  value_t  : 0..VALUE_MOD-1;
+  option_t : -1..BRICK_COUNT-1;
+  search_t : -1..WAY_COUNT-1;
+  count_t  : 0..BRICK_COUNT;
+  push_t   : 0..2;
+  grant_t  : 0..3;
 
   way_state_t : record
     valid : boolean;
@@ -44,81 +45,127 @@ type
 
   set_state_t : array [way_t] of way_state_t;
 
-  update_t : record
-    valid  : boolean;
-    key    : key_t;
-    brick  : brick_t;
-    value  : value_t;
+  -- Table write of one cycle, with the eviction queue push that goes with it
+  write_t : record
+    valid      : boolean;
+    way        : way_t;
+    word       : way_state_t;
+    push       : boolean;
+    push_brick : brick_t;
   end;
 
-  probe_t : record
-    valid    : boolean;
-    key      : key_t;
-    snapshot : set_state_t;
-    waiting  : boolean;
-  end;
-
-  pending_t : record
-    valid   : boolean;
-    key     : key_t;
-    brick   : brick_t;
-    visible : boolean;
-    age     : age_t;
-  end;
-
-  request_t : record
+  read_stage_t : record
     valid : boolean;
     key   : key_t;
+    copy  : set_state_t;
+  end;
+
+  probe_state_t : enum { COMPARE, REQUEST, ALLOCATED, INITIALIZED };
+
+  compare_stage_t : record
+    valid : boolean;
+    key   : key_t;
+    state : probe_state_t;
+    copy  : set_state_t;
     full  : boolean;
     brick : brick_t;
   end;
 
-  lane_state_t : record
-    probe        : probe_t;
-    pending      : array [0..PENDING_DEPTH-1] of pending_t;
-    has_reserved : boolean;
-    reserved     : brick_t;
-    request      : request_t;
-    issue        : update_t;
-    read         : update_t;
-    write        : update_t;
-  end;
-
-  brick_state_t : enum { FREE, RESERVED, LIVE, DRAIN, DRAIN_GRANT };
-
-  brick_record_t : record
-    state : brick_state_t;
+  update_t : record
+    valid : boolean;
     key   : key_t;
-  end;
-
-  entry_t : record
     brick : brick_t;
     value : value_t;
   end;
 
-  evictor_state_t : enum { IDLE, WAIT, READ };
+  lane_state_t : record
+    read    : read_stage_t;
+    compare : compare_stage_t;
+    issue   : update_t;
+    s1      : update_t;
+    s2      : update_t;
+    s3      : update_t;
+    s4      : update_t;
+  end;
+
+  -- Allocator take and choice registers of one lane
+  look_t : record
+    valid      : boolean;
+    full       : boolean;
+    key        : key_t;
+    way_valid  : array [way_t] of boolean;
+    brick      : array [way_t] of brick_t;
+    held       : array [way_t] of boolean;
+    referenced : array [way_t] of boolean;
+    last       : way_t;
+  end;
+
+  choice_t : record
+    valid      : boolean;
+    full       : boolean;
+    key        : key_t;
+    empty      : boolean;
+    has_victim : boolean;
+    way        : way_t;
+    victim     : brick_t;
+    cleared    : array [brick_t] of boolean;
+  end;
+
+  grant_record_t : record
+    valid   : boolean;
+    evicted : boolean;
+    brick   : brick_t;
+  end;
+
+  init_t : record
+    valid : boolean;
+    brick : brick_t;
+    key   : key_t;
+    lane  : lane_t;
+  end;
+
+  reserve_t : record
+    valid : boolean;
+    brick : brick_t;
+  end;
+
+  evictor_state_t : enum { IDLE, WAIT, CAPTURE, DONE };
 
 var
-  lane        : array [lane_t] of lane_state_t;
-  table       : array [set_t] of set_state_t;
-  reference   : array [brick_t] of boolean;
-  last_victim : array [set_t] of way_t;
-  hand        : brick_t;
-  brick       : array [brick_t] of brick_record_t;
+  lane         : array [lane_t] of lane_state_t;
+  table        : set_state_t;
+  pending      : write_t;
+  prior        : write_t;
 
-  evict_queue : array [0..EVICT_DEPTH-1] of brick_t;
-  evict_fill  : 0..EVICT_DEPTH;
-  evictor     : evictor_state_t;
-  evict_brick : brick_t;
+  look         : array [lane_t] of look_t;
+  choice       : array [lane_t] of choice_t;
+  grant        : array [lane_t] of grant_record_t;
+  init         : init_t;
+  init_held    : boolean;
 
-  buffer      : array [0..BUFFER_DEPTH-1] of entry_t;
-  buffer_fill : 0..BUFFER_DEPTH;
-  bank        : array [brick_t] of value_t;
+  live         : array [brick_t] of boolean;
+  reference    : array [brick_t] of boolean;
+  back_way     : array [brick_t] of way_t;
+  last_victim  : way_t;
+  hand         : brick_t;
+  draining     : count_t;
 
-  owner       : array [brick_t] of key_t;
-  written     : array [brick_t] of value_t;
-  read_out    : array [brick_t] of boolean;
-  in_flight   : array [key_t] of 0..4;
+  free         : array [brick_t] of boolean;
+  next_valid   : boolean;
+  next_brick   : brick_t;
+  reserve      : array [lane_t] of reserve_t;
+
+  queue        : array [0..QUEUE_DEPTH-1] of brick_t;
+  queue_count  : 0..QUEUE_DEPTH;
+  evictor      : evictor_state_t;
+  evict_brick  : brick_t;
+
+  memory_value : array [brick_t] of value_t;
+  memory_key   : array [brick_t] of key_t;
+
+  owner        : array [brick_t] of key_t;
+  read_out     : array [brick_t] of boolean;
+  in_flight    : array [key_t] of 0..7;
 
 -- ===========================================================================
 -- Key map
@@ -126,39 +173,28 @@ var
 
 -- Keys 0 and 1 are twins that differ only in the home lane. All three keys
 -- share the one set, which has two ways, so it overflows.
-function home_lane(k : key_t) : lane_t;
-begin
-  if k = 1 then
-    return 1;
-  end;
-  return 0;
-end;
-
-function key_set(k : key_t) : set_t;
-begin
-  return 0;
-end;
-
-function lane_key(l : lane_t; choice : push_t) : key_t;
+function lane_key(l : lane_t; choice_value : push_t) : key_t;
 begin
   if l = 1 then
     return 1;
   end;
-  if choice = 1 then
+  if choice_value = 1 then
     return 0;
   end;
   return 2;
 end;
 
 -- ===========================================================================
--- Lookup helpers
+-- Set helpers
 -- ===========================================================================
 
 function match_way(ways : set_state_t; k : key_t) : option_t;
 begin
   for w : way_t do
-    if ways[w].valid & ways[w].key = k then
-      return ways[w].brick;
+    if ways[w].valid then
+      if ways[w].key = k then
+        return ways[w].brick;
+      end;
     end;
   end;
   return -1;
@@ -174,31 +210,119 @@ begin
   return false;
 end;
 
-function pending_slot(l : lane_t; k : key_t) : -1..PENDING_DEPTH-1;
+function same_set(a : set_state_t; b : set_state_t) : boolean;
 begin
-  for i := 0 to PENDING_DEPTH-1 do
-    if lane[l].pending[i].valid & lane[l].pending[i].key = k then
-      return i;
+  for w : way_t do
+    if a[w].valid != b[w].valid then
+      return false;
+    end;
+    if a[w].valid then
+      if a[w].key != b[w].key | a[w].brick != b[w].brick then
+        return false;
+      end;
     end;
   end;
-  return -1;
+  return true;
 end;
 
-function free_slot(l : lane_t) : -1..PENDING_DEPTH-1;
+-- A set copy takes the table write of the cycle at the cycle's end, which is
+-- where the slice's patch with the previous cycle's write takes effect.
+procedure patch(var ways : set_state_t);
 begin
-  for i := 0 to PENDING_DEPTH-1 do
-    if !lane[l].pending[i].valid then
-      return i;
-    end;
+  if pending.valid then
+    ways[pending.way] := pending.word;
   end;
-  return -1;
 end;
 
-function pending_holds(b : brick_t) : boolean;
+procedure clear_update(var u : update_t);
+begin
+  undefine u;
+  u.valid := false;
+end;
+
+-- ===========================================================================
+-- Lane helpers
+-- ===========================================================================
+
+function lane_count(l : lane_t) : 0..7;
+var n : 0..7;
+begin
+  n := 0;
+  if lane[l].read.valid then n := n + 1; end;
+  if lane[l].compare.valid then n := n + 1; end;
+  if lane[l].issue.valid then n := n + 1; end;
+  if lane[l].s1.valid then n := n + 1; end;
+  if lane[l].s2.valid then n := n + 1; end;
+  if lane[l].s3.valid then n := n + 1; end;
+  if lane[l].s4.valid then n := n + 1; end;
+  return n;
+end;
+
+function init_accept(l : lane_t) : boolean;
+begin
+  return init.valid & !init_held & init.lane = l;
+end;
+
+function compare_go(l : lane_t) : boolean;
+begin
+  if !lane[l].compare.valid then
+    return false;
+  end;
+  switch lane[l].compare.state
+  case COMPARE:
+    return match_way(lane[l].compare.copy, lane[l].compare.key) != -1;
+  case ALLOCATED:
+    return init_accept(l);
+  case INITIALIZED:
+    return true;
+  else
+  end;
+  return false;
+end;
+
+function issue_load(l : lane_t; bank_user : grant_t) : boolean;
+begin
+  return compare_go(l) & (!lane[l].issue.valid | bank_user = l);
+end;
+
+function compare_free(l : lane_t; bank_user : grant_t) : boolean;
+begin
+  return !lane[l].compare.valid | issue_load(l, bank_user);
+end;
+
+function lane_ready(l : lane_t; bank_user : grant_t) : boolean;
+begin
+  return !lane[l].read.valid | compare_free(l, bank_user);
+end;
+
+function request_valid(l : lane_t) : boolean;
+begin
+  if !lane[l].compare.valid then
+    return false;
+  end;
+  if lane[l].compare.state = REQUEST then
+    return true;
+  end;
+  return lane[l].compare.state = COMPARE
+         & match_way(lane[l].compare.copy, lane[l].compare.key) = -1
+         & (!has_invalid(lane[l].compare.copy) | reserve[l].valid);
+end;
+
+function request_full(l : lane_t) : boolean;
+begin
+  if lane[l].compare.state = REQUEST then
+    return lane[l].compare.full;
+  end;
+  return !has_invalid(lane[l].compare.copy);
+end;
+
+-- A brick that an allocation holds until its first issue
+function allocation_holds(b : brick_t) : boolean;
 begin
   for l : lane_t do
-    for i := 0 to PENDING_DEPTH-1 do
-      if lane[l].pending[i].valid & lane[l].pending[i].brick = b then
+    if lane[l].compare.valid
+       & (lane[l].compare.state = ALLOCATED | lane[l].compare.state = INITIALIZED) then
+      if lane[l].compare.brick = b then
         return true;
       end;
     end;
@@ -206,190 +330,208 @@ begin
   return false;
 end;
 
--- The compare result of a probe: from the table read, else from the lane's
--- own pending allocations.
-function probe_result(l : lane_t) : option_t;
-var i : -1..PENDING_DEPTH-1;
+function issue_holds(b : brick_t) : boolean;
 begin
-  if !lane[l].probe.waiting & match_way(lane[l].probe.snapshot, lane[l].probe.key) != -1 then
-    return match_way(lane[l].probe.snapshot, lane[l].probe.key);
-  end;
-  i := pending_slot(l, lane[l].probe.key);
-  if i != -1 then
-    return lane[l].pending[i].brick;
-  end;
-  return -1;
-end;
-
-function first_free() : option_t;
-begin
-  for b : brick_t do
-    if brick[b].state = FREE then
-      return b;
+  for l : lane_t do
+    if lane[l].issue.valid then
+      if lane[l].issue.brick = b then
+        return true;
+      end;
     end;
   end;
-  return -1;
+  return false;
 end;
 
-function pool_count() : 0..BRICK_COUNT;
-var n : 0..BRICK_COUNT;
+-- Evictor hold: update stages 1 to 3. Stage 4 writes before the read looks.
+function payload_holds(b : brick_t) : boolean;
+begin
+  for l : lane_t do
+    if lane[l].s1.valid then if lane[l].s1.brick = b then return true; end; end;
+    if lane[l].s2.valid then if lane[l].s2.brick = b then return true; end; end;
+    if lane[l].s3.valid then if lane[l].s3.brick = b then return true; end; end;
+  end;
+  return false;
+end;
+
+-- Any update still on its way to the brick, for the eviction read check
+function any_holder(b : brick_t) : boolean;
+begin
+  for l : lane_t do
+    if lane[l].compare.valid & lane[l].compare.state = COMPARE then
+      if match_way(lane[l].compare.copy, lane[l].compare.key) = b then
+        return true;
+      end;
+    end;
+  end;
+  return issue_holds(b) | payload_holds(b);
+end;
+
+function granted(b : brick_t) : boolean;
+begin
+  for l : lane_t do
+    if grant[l].valid then
+      if grant[l].brick = b then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- Pool, reserve, table, eviction path or a reused victim after its read
+function places(b : brick_t) : 0..8;
+var n : 0..8;
+begin
+  n := 0;
+  if free[b] then n := n + 1; end;
+  if live[b] then n := n + 1; end;
+  for l : lane_t do
+    if reserve[l].valid then
+      if reserve[l].brick = b then n := n + 1; end;
+    end;
+    if grant[l].valid & grant[l].evicted then
+      if grant[l].brick = b then n := n + 1; end;
+    end;
+  end;
+  if pending.push then
+    if pending.push_brick = b then n := n + 1; end;
+  end;
+  for i := 0 to QUEUE_DEPTH-1 do
+    if i < queue_count then
+      if queue[i] = b then n := n + 1; end;
+    end;
+  end;
+  if evictor != IDLE then
+    if evict_brick = b then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function evictor_can_read() : boolean;
+begin
+  return evictor = WAIT & !payload_holds(evict_brick);
+end;
+
+-- ===========================================================================
+-- Allocator helpers
+-- ===========================================================================
+
+function free_count() : count_t;
+var n : count_t;
 begin
   n := 0;
   for b : brick_t do
-    if brick[b].state = FREE | brick[b].state = DRAIN then
+    if free[b] then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
-function candidate(s : set_t; w : way_t) : boolean;
+function first_free() : option_t;
 begin
-  return table[s][w].valid & brick[table[s][w].brick].state = LIVE
-         & !pending_holds(table[s][w].brick);
-end;
-
-procedure select_victim(s : set_t; var pick : search_t);
-var w : way_t;
-begin
-  pick := -1;
-  for i : way_t do
-    if pick = -1 & candidate(s, i) & !reference[table[s][i].brick] then
-      pick := i;
-    end;
-  end;
-  if pick = -1 then
-    for i : way_t do
-      if candidate(s, i) then
-        reference[table[s][i].brick] := false;
-      end;
-    end;
-    w := last_victim[s];
-    for i : way_t do
-      w := (w + 1) % WAY_COUNT;
-      if pick = -1 & candidate(s, w) then
-        pick := w;
-      end;
-    end;
-  end;
-  if pick != -1 then
-    last_victim[s] := pick;
-  end;
-end;
-
-function find_invalid(s : set_t) : search_t;
-begin
-  for w : way_t do
-    if !table[s][w].valid then
-      return w;
+  for b : brick_t do
+    if free[b] then
+      return b;
     end;
   end;
   return -1;
 end;
 
-function set_has_candidate(s : set_t) : boolean;
+function deciding() : boolean;
 begin
-  for w : way_t do
-    if candidate(s, w) then
+  for l : lane_t do
+    if look[l].valid | choice[l].valid then
       return true;
     end;
   end;
   return false;
 end;
 
--- ===========================================================================
--- Payload helpers
--- ===========================================================================
-
-function stage_count() : 0..2*LANE_COUNT;
-var n : 0..2*LANE_COUNT;
+function queue_room() : boolean;
+var n : 0..QUEUE_DEPTH+1;
 begin
-  n := 0;
-  for l : lane_t do
-    if lane[l].read.valid then n := n + 1; end;
-    if lane[l].write.valid then n := n + 1; end;
+  n := queue_count;
+  if pending.push then
+    n := n + 1;
   end;
-  return n;
+  return n < QUEUE_DEPTH;
 end;
 
--- Room for one more write, counting every update already past its bank read.
-function buffer_room() : boolean;
+-- Victim choice from the take registers. The ways rewritten by the take
+-- cycle's write (prior) and by this cycle's write (pending, only ever a
+-- sweeper drop) are never candidates.
+procedure choose(l : lane_t; var c : choice_t);
+var way_valid : boolean;
+var candidate : array [way_t] of boolean;
+var by_prior  : boolean;
+var by_pending : boolean;
+var victim_way : search_t;
+var empty_way : search_t;
+var w : way_t;
 begin
-  return buffer_fill + stage_count() + 1 <= BUFFER_DEPTH;
-end;
-
--- Bank read with forwarding: the write stage in this cycle, then the write
--- buffer from newest to oldest, then the bank.
-function forward(b : brick_t) : value_t;
-begin
-  for l : lane_t do
-    if lane[l].write.valid & lane[l].write.brick = b then
-      return lane[l].write.value;
+  undefine c;
+  c.valid := true;
+  empty_way := -1;
+  victim_way := -1;
+  for x : way_t do
+    by_prior := prior.valid & prior.way = x;
+    by_pending := pending.valid & pending.way = x;
+    if by_pending then
+      assert !pending.word.valid "allocation written between take and choice";
+      way_valid := false;
+    elsif by_prior then
+      way_valid := prior.word.valid;
+    else
+      way_valid := look[l].way_valid[x];
     end;
-  end;
-  for i := BUFFER_DEPTH-1 to 0 by -1 do
-    if i < buffer_fill then
-      if buffer[i].brick = b then
-        return buffer[i].value;
+    candidate[x] := look[l].way_valid[x] & !by_prior & !by_pending;
+    if candidate[x] then
+      candidate[x] := !look[l].held[x];
+    end;
+    if !way_valid & empty_way = -1 then
+      empty_way := x;
+    end;
+    if candidate[x] & victim_way = -1 then
+      if !look[l].referenced[x] then
+        victim_way := x;
       end;
     end;
   end;
-  return bank[b];
-end;
 
-procedure buffer_push(b : brick_t; v : value_t);
-begin
-  assert buffer_fill < BUFFER_DEPTH "write buffer overflow";
-  buffer[buffer_fill].brick := b;
-  buffer[buffer_fill].value := v;
-  buffer_fill := buffer_fill + 1;
-end;
-
--- Hold check before the eviction read: the probe compare, the issue
--- register, both payload stages and the write buffer.
-function holds(b : brick_t) : boolean;
-begin
-  for l : lane_t do
-    if lane[l].probe.valid & probe_result(l) = b then return true; end;
-    if lane[l].issue.valid & lane[l].issue.brick = b then return true; end;
-    if lane[l].read.valid & lane[l].read.brick = b then return true; end;
-    if lane[l].write.valid & lane[l].write.brick = b then return true; end;
-  end;
-  for i := 0 to BUFFER_DEPTH-1 do
-    if i < buffer_fill then
-      if buffer[i].brick = b then return true; end;
+  c.full := look[l].full;
+  c.key := look[l].key;
+  c.empty := empty_way != -1;
+  if !c.empty then
+    for x : brick_t do
+      c.cleared[x] := false;
     end;
   end;
-  return false;
-end;
-
-procedure start_init(b : brick_t; k : key_t);
-begin
-  brick[b].state := LIVE;
-  brick[b].key := k;
-  reference[b] := true;
-  buffer_push(b, 0);
-  owner[b] := k;
-  written[b] := 0;
-  read_out[b] := false;
-end;
-
-procedure add_pending(l : lane_t; k : key_t; b : brick_t; visible : boolean);
-var i : -1..PENDING_DEPTH-1;
-begin
-  i := free_slot(l);
-  assert i != -1 "pending allocation table overflow";
-  lane[l].pending[i].valid := true;
-  lane[l].pending[i].key := k;
-  lane[l].pending[i].brick := b;
-  lane[l].pending[i].visible := visible;
-  lane[l].pending[i].age := 0;
-end;
-
-procedure clear_update(var u : update_t);
-begin
-  undefine u;
-  u.valid := false;
+  if victim_way = -1 then
+    -- Every candidate referenced: clear them and take the way after the last
+    -- victim
+    w := look[l].last;
+    for i := 1 to WAY_COUNT do
+      w := (w + 1) % WAY_COUNT;
+      if victim_way = -1 & candidate[w] then
+        victim_way := w;
+      end;
+    end;
+    if !c.empty then
+      for x : way_t do
+        if candidate[x] then
+          c.cleared[look[l].brick[x]] := true;
+        end;
+      end;
+    end;
+  end;
+  c.has_victim := victim_way != -1;
+  if c.empty then
+    c.way := empty_way;
+  elsif victim_way != -1 then
+    c.way := victim_way;
+    c.victim := look[l].brick[victim_way];
+  end;
 end;
 
 -- ===========================================================================
@@ -400,46 +542,66 @@ startstate
 begin
   undefine lane;
   for l : lane_t do
-    lane[l].probe.valid := false;
-    for i := 0 to PENDING_DEPTH-1 do
-      lane[l].pending[i].valid := false;
-    end;
-    lane[l].has_reserved := false;
-    lane[l].request.valid := false;
+    lane[l].read.valid := false;
+    lane[l].compare.valid := false;
     clear_update(lane[l].issue);
-    clear_update(lane[l].read);
-    clear_update(lane[l].write);
+    clear_update(lane[l].s1);
+    clear_update(lane[l].s2);
+    clear_update(lane[l].s3);
+    clear_update(lane[l].s4);
   end;
 
   undefine table;
-  for s : set_t do
-    for w : way_t do
-      table[s][w].valid := false;
-    end;
-    last_victim[s] := WAY_COUNT - 1;
+  for w : way_t do
+    table[w].valid := false;
   end;
+  undefine pending;
+  pending.valid := false;
+  pending.push := false;
+  undefine prior;
+  prior.valid := false;
+  prior.push := false;
 
-  undefine brick;
+  undefine look;
+  undefine choice;
+  undefine grant;
+  for l : lane_t do
+    look[l].valid := false;
+    choice[l].valid := false;
+    grant[l].valid := false;
+  end;
+  undefine init;
+  init.valid := false;
+  init_held := false;
+
   for b : brick_t do
+    live[b] := false;
     reference[b] := false;
-    brick[b].state := FREE;
+    free[b] := true;
     read_out[b] := false;
   end;
+  undefine back_way;
+  last_victim := WAY_COUNT - 1;
   hand := 0;
+  draining := 0;
 
-  undefine evict_queue;
-  evict_fill := 0;
+  next_valid := false;
+  undefine next_brick;
+  undefine reserve;
+  for l : lane_t do
+    reserve[l].valid := false;
+  end;
+
+  undefine queue;
+  queue_count := 0;
   evictor := IDLE;
   undefine evict_brick;
 
-  -- Power-up bank contents are unknown, so the bank starts undefined and a
-  -- read of an uninitialized brick fails. An evicted brick's word is
-  -- undefined again for the same reason.
-  undefine buffer;
-  buffer_fill := 0;
-  undefine bank;
+  -- Power-up bank contents are unknown, so a read of a brick that has not
+  -- been initialized fails. An evicted brick is undefined again.
+  undefine memory_value;
+  undefine memory_key;
   undefine owner;
-  undefine written;
 
   for k : key_t do
     in_flight[k] := 0;
@@ -451,315 +613,585 @@ end;
 -- ===========================================================================
 
 -- One rule firing is one clock cycle. push0 and push1 choose the update that
--- enters each lane's probe (0 for none, and lane 1 has only key 1), and grant
--- chooses the bank's user:
--- lane 0, lane 1, the evictor or a write-buffer drain. The bank idles only
--- when nothing asks for it.
-ruleset push0 : push_t; push1 : push_t; grant : grant_t do
+-- a lane pops into its read stage (0 for none, lane 1 has only key 1), and
+-- bank chooses the bank's user: lane 0, lane 1, the evictor or none. A cycle
+-- without a user writes a held init word, and it is taken only then or when
+-- nobody asks.
+ruleset push0 : push_t; push1 : push_t; bank : grant_t do
   rule "cycle"
-    (grant < LANE_COUNT -> (lane[grant].issue.valid & buffer_room()))
-    & (grant = GRANT_EVICTOR -> (evictor = READ & buffer_room()))
-    & (grant = GRANT_DRAIN -> (buffer_fill > 0
-         | !((lane[0].issue.valid | lane[1].issue.valid) & buffer_room())
-           & !(evictor = READ & buffer_room())))
-    & (push0 != 0 -> !lane[0].probe.valid)
-    & (push1 != 0 -> !lane[1].probe.valid) & push1 != 2
+    (bank < LANE_COUNT -> lane[bank].issue.valid)
+    & (bank = GRANT_EVICTOR -> evictor_can_read())
+    & (bank = GRANT_IDLE -> (init_held
+         | !(lane[0].issue.valid | lane[1].issue.valid | evictor_can_read())))
+    & (push0 != 0 -> (lane_ready(0, bank) & lane_count(0) < LANE0_LIMIT))
+    & (push1 != 0 -> (lane_ready(1, bank) & lane_count(1) < LANE1_LIMIT))
+    & lane_count(0) + lane_count(1) + (push0 != 0 ? 1 : 0) + (push1 != 0 ? 1 : 0) <= SLICE_LIMIT
+    & push1 != 2
   ==>
-  var old_table : array [set_t] of set_state_t;
-  var merged    : array [lane_t] of value_t;
-  var fetched   : value_t;
-  var evict_value : value_t;
-  var result    : option_t;
-  var served    : boolean;
-  var w         : search_t;
-  var s         : set_t;
-  var k         : key_t;
-  var b         : option_t;
-  var victim    : brick_t;
-  var slot      : -1..PENDING_DEPTH-1;
-  var pushes    : array [lane_t] of push_t;
-  var held      : boolean;
-  var asked     : array [lane_t] of boolean;
+  var pushes        : array [lane_t] of push_t;
+  var accepts       : array [lane_t] of boolean;
+  var loads         : array [lane_t] of boolean;
+  var moves         : array [lane_t] of boolean;
+  var requests      : array [lane_t] of boolean;
+  var fulls         : array [lane_t] of boolean;
+  var touch         : array [lane_t] of boolean;
+  var touch_brick   : array [lane_t] of brick_t;
+  var load_brick    : array [lane_t] of brick_t;
+  var base          : array [lane_t] of value_t;
+  var result        : array [lane_t] of value_t;
+  var next_look     : array [lane_t] of look_t;
+  var next_choice   : array [lane_t] of choice_t;
+  var next_pending  : write_t;
+  var set_bit       : array [brick_t] of boolean;
+  var clear_bit     : array [brick_t] of boolean;
+  var referenced    : boolean;
+  var take          : boolean;
+  var sweep_on      : boolean;
+  var sweep_clear   : boolean;
+  var sweep_take    : boolean;
+  var hand_free     : boolean;
+  var init_free     : boolean;
+  var reinit        : boolean;
+  var reinit_lane   : lane_t;
+  var served        : boolean;
+  var serve_lane    : lane_t;
+  var serve_key     : key_t;
+  var serve_way     : way_t;
+  var evicts        : boolean;
+  var retag         : boolean;
+  var use_reserve   : boolean;
+  var served_brick  : brick_t;
+  var victim        : brick_t;
+  var pool_take     : boolean;
+  var refill        : boolean;
+  var refill_lane   : lane_t;
+  var scan          : option_t;
+  var done          : boolean;
+  var released      : boolean;
+  var accepted      : boolean;
+  var k             : key_t;
+  var b             : option_t;
   begin
-    old_table := table;
-    for l : lane_t do
-      asked[l] := lane[l].request.valid;
-    end;
-    held := evictor != IDLE & holds(evict_brick);
-    undefine merged;
-    undefine fetched;
-    undefine evict_value;
+    pushes[0] := push0;
+    pushes[1] := push1;
 
-    -- Bank reads
-    if grant < LANE_COUNT then
-      fetched := forward(lane[grant].issue.brick);
-    end;
-    if grant = GRANT_EVICTOR then
-      assert !held "eviction read while an update holds the brick";
-      evict_value := forward(evict_brick);
-    end;
+    -- -----------------------------------------------------------------------
+    -- Probe
+    -- -----------------------------------------------------------------------
 
-    -- Same-voxel merge
     for l : lane_t do
       if lane[l].read.valid then
-        if lane[l].write.valid & lane[l].write.brick = lane[l].read.brick then
-          merged[l] := (lane[l].write.value + 1) % VALUE_MOD;
+        assert same_set(lane[l].read.copy, table) "read stage set copy out of date";
+      end;
+      if lane[l].compare.valid then
+        assert same_set(lane[l].compare.copy, table) "compare stage set copy out of date";
+      end;
+      accepts[l] := init_accept(l);
+      loads[l] := issue_load(l, bank);
+      moves[l] := lane[l].read.valid & compare_free(l, bank);
+      requests[l] := request_valid(l);
+      if requests[l] then
+        fulls[l] := request_full(l);
+      end;
+      touch[l] := loads[l] & lane[l].compare.state = COMPARE;
+      if loads[l] then
+        if touch[l] then
+          load_brick[l] := match_way(lane[l].compare.copy, lane[l].compare.key);
+          touch_brick[l] := load_brick[l];
         else
-          assert !isundefined(lane[l].read.value) "update reads an uninitialized brick";
-          merged[l] := (lane[l].read.value + 1) % VALUE_MOD;
+          load_brick[l] := lane[l].compare.brick;
         end;
       end;
     end;
 
-    -- Write-back into the write buffer
-    if grant = GRANT_DRAIN & buffer_fill > 0 then
-      bank[buffer[0].brick] := buffer[0].value;
-      for i := 0 to BUFFER_DEPTH-2 do
-        if i + 1 < buffer_fill then
-          buffer[i] := buffer[i+1];
-        end;
-      end;
-      undefine buffer[buffer_fill-1];
-      buffer_fill := buffer_fill - 1;
-    end;
-    for l : lane_t do
-      if lane[l].write.valid then
-        b := lane[l].write.brick;
-        k := lane[l].write.key;
-        assert !isundefined(owner[b]) & owner[b] = k "update lands in another brick";
-        assert !read_out[b] "update after its brick was read for eviction";
-        assert lane[l].write.value = (written[b] + 1) % VALUE_MOD "update lost in the read-modify-write";
-        written[b] := lane[l].write.value;
-        buffer_push(b, lane[l].write.value);
-        in_flight[k] := in_flight[k] - 1;
-      end;
-    end;
+    -- -----------------------------------------------------------------------
+    -- Sweeper
+    -- -----------------------------------------------------------------------
 
-    -- Payload stages advance
-    for l : lane_t do
-      if lane[l].read.valid then
-        lane[l].write := lane[l].read;
-        lane[l].write.value := merged[l];
-      else
-        clear_update(lane[l].write);
-      end;
-      if grant = l then
-        lane[l].read := lane[l].issue;
-        lane[l].read.value := fetched;
-        clear_update(lane[l].issue);
-      else
-        clear_update(lane[l].read);
-      end;
-    end;
+    -- The sweeper counts only the pool and the bricks draining into it, and
+    -- rests while a choice or decision is under way.
+    sweep_on := !deciding() & free_count() + draining < FREE_RESERVE;
+    hand_free := live[hand] & !allocation_holds(hand);
+    sweep_clear := sweep_on & hand_free & reference[hand];
+    sweep_take := sweep_on & hand_free & !reference[hand] & queue_room();
 
-    -- Eviction read
-    if grant = GRANT_EVICTOR then
-      assert evict_value = written[evict_brick] "eviction misses the latest data";
-      read_out[evict_brick] := true;
-    end;
+    -- -----------------------------------------------------------------------
+    -- Take
+    -- -----------------------------------------------------------------------
 
-    -- Probe compare
+    -- The reference bits fold in this cycle's sweeper clear and hits
+    take := !deciding();
     for l : lane_t do
-      if lane[l].probe.valid & !lane[l].issue.valid then
-        result := probe_result(l);
-        k := lane[l].probe.key;
-        slot := pending_slot(l, k);
-        if result != -1 then
-          if slot = -1 | lane[l].pending[slot].visible then
-            lane[l].issue.valid := true;
-            lane[l].issue.key := k;
-            lane[l].issue.brick := result;
-            reference[result] := true;
-            undefine lane[l].probe;
-            lane[l].probe.valid := false;
-          end;
-        elsif !lane[l].probe.waiting & !lane[l].request.valid then
-          if has_invalid(lane[l].probe.snapshot) then
-            if lane[l].has_reserved & free_slot(l) != -1 then
-              add_pending(l, k, lane[l].reserved, false);
-              lane[l].request.valid := true;
-              lane[l].request.key := k;
-              lane[l].request.full := false;
-              lane[l].request.brick := lane[l].reserved;
-              lane[l].has_reserved := false;
-              undefine lane[l].reserved;
-              undefine lane[l].probe.snapshot;
-              lane[l].probe.waiting := true;
+      undefine next_look[l];
+      next_look[l].valid := take & requests[l];
+      if next_look[l].valid then
+        next_look[l].full := fulls[l];
+        next_look[l].key := lane[l].compare.key;
+        next_look[l].last := last_victim;
+        for w : way_t do
+          next_look[l].way_valid[w] := lane[l].compare.copy[w].valid;
+          if next_look[l].way_valid[w] then
+            b := lane[l].compare.copy[w].brick;
+            next_look[l].brick[w] := b;
+            next_look[l].held[w] := allocation_holds(b);
+            referenced := reference[b] & !(sweep_clear & hand = b);
+            for t : lane_t do
+              if touch[t] then
+                if touch_brick[t] = b then
+                  referenced := true;
+                end;
+              end;
             end;
-          else
-            lane[l].request.valid := true;
-            lane[l].request.key := k;
-            lane[l].request.full := true;
-            undefine lane[l].request.brick;
-            undefine lane[l].probe.snapshot;
-            lane[l].probe.waiting := true;
+            next_look[l].referenced[w] := referenced;
           end;
         end;
+      end;
+    end;
+
+    -- -----------------------------------------------------------------------
+    -- Choose
+    -- -----------------------------------------------------------------------
+
+    for l : lane_t do
+      if look[l].valid then
+        choose(l, next_choice[l]);
+      else
+        undefine next_choice[l];
+        next_choice[l].valid := false;
+      end;
+    end;
+
+    -- -----------------------------------------------------------------------
+    -- Decide
+    -- -----------------------------------------------------------------------
+
+    init_free := !init.valid | !init_held;
+
+    -- A reused victim is initialized in place of this cycle's service
+    reinit := false;
+    for l := LANE_COUNT-1 to 0 by -1 do
+      if grant[l].valid & grant[l].evicted then
+        reinit := init_free;
+        reinit_lane := l;
       end;
     end;
 
     served := false;
+    for l := LANE_COUNT-1 to 0 by -1 do
+      if choice[l].valid & !reinit then
+        if choice[l].empty then
+          if init_free & (!choice[l].full | reserve[l].valid | next_valid) then
+            served := true;
+            serve_lane := l;
+          end;
+        elsif choice[l].has_victim & queue_room() & (choice[l].full | init_free) then
+          served := true;
+          serve_lane := l;
+        end;
+      end;
+    end;
 
-    -- Evictor. A victim brick that a stalled miss waits for is initialized
-    -- in place of this cycle's allocator service, so one init enters the
-    -- write buffers per cycle.
-    if grant = GRANT_EVICTOR then
-      b := evict_brick;
-      read_out[b] := false;
-      undefine owner[b];
-      undefine written[b];
+    for x : brick_t do
+      set_bit[x] := false;
+      clear_bit[x] := sweep_clear & hand = x;
+    end;
+    for l : lane_t do
+      if touch[l] then
+        set_bit[touch_brick[l]] := true;
+      end;
+    end;
+
+    pool_take := false;
+    evicts := false;
+    retag := false;
+    use_reserve := false;
+    if served then
+      -- The slice reloads the take registers in every cycle and decides from
+      -- the second load. The model carries the take cycle's key and full flag
+      -- instead, which are equal because the compare stage holds its miss.
+      assert requests[serve_lane] & lane[serve_lane].compare.state = REQUEST
+             "decision for a lane without a request";
+      assert lane[serve_lane].compare.key = choice[serve_lane].key
+             & lane[serve_lane].compare.full = choice[serve_lane].full
+             "take registers differ from the request at the decision";
+      assert match_way(table, choice[serve_lane].key) = -1 "miss for a resident key";
+
+      serve_key := choice[serve_lane].key;
+      serve_way := choice[serve_lane].way;
+      evicts := !choice[serve_lane].empty;
+      retag := evicts & choice[serve_lane].full;
+      use_reserve := !retag & (!choice[serve_lane].full | reserve[serve_lane].valid);
+      if evicts then
+        victim := choice[serve_lane].victim;
+        for x : brick_t do
+          if choice[serve_lane].cleared[x] then
+            clear_bit[x] := true;
+          end;
+        end;
+      end;
+      if retag then
+        served_brick := victim;
+      elsif use_reserve then
+        assert reserve[serve_lane].valid "miss that saw a free way has no reserved brick";
+        served_brick := reserve[serve_lane].brick;
+      else
+        assert next_valid "take from an empty free pool";
+        served_brick := next_brick;
+        pool_take := true;
+      end;
+    end;
+
+    -- -----------------------------------------------------------------------
+    -- Reserve refill, one lane a cycle, lane 0 first
+    -- -----------------------------------------------------------------------
+
+    refill := false;
+    for l := LANE_COUNT-1 to 0 by -1 do
+      if !reserve[l].valid then
+        refill_lane := l;
+        refill := next_valid & !pool_take;
+      end;
+    end;
+    scan := first_free();
+
+    -- -----------------------------------------------------------------------
+    -- Evictor
+    -- -----------------------------------------------------------------------
+
+    done := evictor = DONE;
+    released := done;
+    if done then
+      for l : lane_t do
+        if grant[l].valid then
+          if grant[l].brick = evict_brick then
+            released := false;
+          end;
+        end;
+      end;
+    end;
+
+    -- A request leaves the queue only while no issue register holds its brick
+    accepted := evictor = IDLE & queue_count > 0;
+    if accepted then
+      accepted := !issue_holds(queue[0]);
+    end;
+
+    if bank = GRANT_EVICTOR then
+      assert !any_holder(evict_brick) "eviction read while an update holds the brick";
+    end;
+
+    -- -----------------------------------------------------------------------
+    -- Stage 1 read with forwarding, stage 2 merge and add
+    -- -----------------------------------------------------------------------
+
+    for l : lane_t do
+      if lane[l].s1.valid then
+        b := lane[l].s1.brick;
+        if lane[l].s3.valid & lane[l].s3.brick = b then
+          base[l] := lane[l].s3.value;
+        elsif lane[l].s4.valid & lane[l].s4.brick = b then
+          base[l] := lane[l].s4.value;
+        else
+          assert !isundefined(memory_value[b]) "update reads an uninitialized brick";
+          assert memory_key[b] = lane[l].s1.key "update reads a brick initialized for another key";
+          base[l] := memory_value[b];
+        end;
+      end;
+      if lane[l].s2.valid then
+        if lane[l].s3.valid & lane[l].s3.brick = lane[l].s2.brick then
+          result[l] := (lane[l].s3.value + 1) % VALUE_MOD;
+        else
+          result[l] := (lane[l].s2.value + 1) % VALUE_MOD;
+        end;
+      end;
+    end;
+
+    -- =======================================================================
+    -- Registers
+    -- =======================================================================
+
+    -- Stage 4 write-back
+    for l : lane_t do
+      if lane[l].s4.valid then
+        b := lane[l].s4.brick;
+        k := lane[l].s4.key;
+        assert !isundefined(owner[b]) "update lands in a brick that is not allocated";
+        assert owner[b] = k "update lands in another key's brick";
+        assert !read_out[b] "update after its brick was read for eviction";
+        assert !isundefined(memory_value[b]) "write-back to an uninitialized brick";
+        assert lane[l].s4.value = (memory_value[b] + 1) % VALUE_MOD
+               "update lost in the read-modify-write";
+        memory_value[b] := lane[l].s4.value;
+        in_flight[k] := in_flight[k] - 1;
+      end;
+    end;
+
+    -- Payload stages
+    for l : lane_t do
+      lane[l].s4 := lane[l].s3;
+      if lane[l].s2.valid then
+        lane[l].s3 := lane[l].s2;
+        lane[l].s3.value := result[l];
+      else
+        clear_update(lane[l].s3);
+      end;
+      if lane[l].s1.valid then
+        lane[l].s2 := lane[l].s1;
+        lane[l].s2.value := base[l];
+      else
+        clear_update(lane[l].s2);
+      end;
+      if bank = l then
+        lane[l].s1 := lane[l].issue;
+      else
+        clear_update(lane[l].s1);
+      end;
+    end;
+
+    -- Evictor. The word read in one cycle returns in the next, and the
+    -- request is done in the cycle after that.
+    switch evictor
+    case WAIT:
+      if bank = GRANT_EVICTOR then
+        read_out[evict_brick] := true;
+        evictor := CAPTURE;
+      end;
+    case CAPTURE:
+      assert !isundefined(memory_value[evict_brick]) "eviction of an uninitialized brick";
+      assert memory_key[evict_brick] = owner[evict_brick] "eviction reads another key's word";
+      evictor := DONE;
+    case DONE:
+      for l : lane_t do
+        if grant[l].valid then
+          if grant[l].brick = evict_brick then
+            grant[l].evicted := true;
+          end;
+        end;
+      end;
+      if released then
+        free[evict_brick] := true;
+        draining := draining - 1;
+      end;
+      read_out[evict_brick] := false;
+      undefine memory_value[evict_brick];
+      undefine memory_key[evict_brick];
+      undefine owner[evict_brick];
       evictor := IDLE;
       undefine evict_brick;
-      undefine bank[b];
-      if brick[b].state = DRAIN then
-        brick[b].state := FREE;
-        undefine brick[b].key;
-        reference[b] := false;
-      else
-        assert brick[b].state = DRAIN_GRANT "eviction of a brick that was not draining";
-        k := brick[b].key;
-        start_init(b, k);
-        add_pending(home_lane(k), k, b, true);
-        served := true;
-      end;
-    elsif evictor = WAIT & !held then
-      evictor := READ;
-    elsif evictor = IDLE & evict_fill > 0 then
-      evict_brick := evict_queue[0];
+    else
+    end;
+
+    -- Eviction queue
+    if accepted then
+      evict_brick := queue[0];
       evictor := WAIT;
-      for i := 0 to EVICT_DEPTH-2 do
-        if i + 1 < evict_fill then
-          evict_queue[i] := evict_queue[i+1];
+      for i := 0 to QUEUE_DEPTH-2 do
+        if i + 1 < queue_count then
+          queue[i] := queue[i+1];
         end;
       end;
-      undefine evict_queue[evict_fill-1];
-      evict_fill := evict_fill - 1;
+      undefine queue[queue_count-1];
+      queue_count := queue_count - 1;
+    end;
+    if pending.push then
+      assert queue_count < QUEUE_DEPTH "eviction queue overflow";
+      queue[queue_count] := pending.push_brick;
+      queue_count := queue_count + 1;
     end;
 
-    -- Allocator: one miss per cycle, lane 0 first
-    for l : lane_t do
-      if !served & asked[l] & evict_fill < EVICT_DEPTH & buffer_room() then
-        k := lane[l].request.key;
-        s := key_set(k);
-        w := find_invalid(s);
-        assert match_way(table[s], k) = -1 "miss for a resident key";
-        if !lane[l].request.full then
-          b := lane[l].request.brick;
-          if w = -1 & set_has_candidate(s) then
-            select_victim(s, w);
-            victim := table[s][w].brick;
-            brick[victim].state := DRAIN;
-            evict_queue[evict_fill] := victim;
-            evict_fill := evict_fill + 1;
-          end;
-          if w != -1 then
-            table[s][w].valid := true;
-            table[s][w].key := k;
-            table[s][w].brick := b;
-            start_init(b, k);
-            slot := pending_slot(l, k);
-            lane[l].pending[slot].visible := true;
-            served := true;
-          end;
-        else
-          if lane[l].has_reserved then
-            b := lane[l].reserved;
-          else
-            b := first_free();
-          end;
-          if w != -1 & b != -1 & free_slot(l) != -1 then
-            if lane[l].has_reserved then
-              lane[l].has_reserved := false;
-              undefine lane[l].reserved;
-            end;
-            table[s][w].valid := true;
-            table[s][w].key := k;
-            table[s][w].brick := b;
-            start_init(b, k);
-            add_pending(l, k, b, true);
-            served := true;
-          elsif w = -1 & set_has_candidate(s) then
-            select_victim(s, w);
-            victim := table[s][w].brick;
-            table[s][w].key := k;
-            brick[victim].state := DRAIN_GRANT;
-            brick[victim].key := k;
-            reference[victim] := true;
-            evict_queue[evict_fill] := victim;
-            evict_fill := evict_fill + 1;
-            served := true;
-          end;
+    -- Init word. An accepted word is forwarded to every later read, and
+    -- buffered words of the brick's earlier contents are dropped.
+    if init.valid & !init_held then
+      memory_value[init.brick] := 0;
+      memory_key[init.brick] := init.key;
+      init_held := true;
+    elsif bank = GRANT_IDLE then
+      init_held := false;
+    end;
+
+    -- Take and choice registers
+    look := next_look;
+    choice := next_choice;
+
+    -- Service
+    undefine next_pending;
+    next_pending.valid := false;
+    next_pending.push := false;
+
+    if init_free then
+      undefine init;
+      init.valid := false;
+    end;
+
+    if served then
+      next_pending.valid := true;
+      next_pending.way := serve_way;
+      next_pending.word.valid := true;
+      next_pending.word.key := serve_key;
+      next_pending.word.brick := served_brick;
+      next_pending.push := evicts;
+      set_bit[served_brick] := true;
+      if evicts then
+        next_pending.push_brick := victim;
+        live[victim] := false;
+        last_victim := serve_way;
+      end;
+      if retag then
+        grant[serve_lane].valid := true;
+        grant[serve_lane].evicted := false;
+        grant[serve_lane].brick := served_brick;
+      else
+        live[served_brick] := true;
+        back_way[served_brick] := serve_way;
+        owner[served_brick] := serve_key;
+        read_out[served_brick] := false;
+        init.valid := true;
+        init.brick := served_brick;
+        init.key := serve_key;
+        init.lane := serve_lane;
+        if evicts then
+          draining := draining + 1;
         end;
-        if served then
-          undefine lane[l].request;
-          lane[l].request.valid := false;
+        if use_reserve then
+          undefine reserve[serve_lane];
+          reserve[serve_lane].valid := false;
         end;
+      end;
+    elsif reinit then
+      b := grant[reinit_lane].brick;
+      live[b] := true;
+      set_bit[b] := true;
+      owner[b] := lane[reinit_lane].compare.key;
+      init.valid := true;
+      init.brick := b;
+      init.key := lane[reinit_lane].compare.key;
+      init.lane := reinit_lane;
+      undefine grant[reinit_lane];
+      grant[reinit_lane].valid := false;
+    end;
+
+    -- Sweeper drop through the brick's back-pointer
+    if sweep_take then
+      next_pending.valid := true;
+      next_pending.way := back_way[hand];
+      next_pending.word.valid := false;
+      next_pending.push := true;
+      next_pending.push_brick := hand;
+      live[hand] := false;
+      draining := draining + 1;
+    end;
+
+    -- A hit or an allocation sets the bit after any clear of the same cycle
+    for x : brick_t do
+      if set_bit[x] then
+        reference[x] := true;
+      elsif clear_bit[x] then
+        reference[x] := false;
       end;
     end;
 
-    -- Reserved brick refill
-    for l : lane_t do
-      if !lane[l].has_reserved & first_free() != -1 then
-        b := first_free();
-        brick[b].state := RESERVED;
-        lane[l].has_reserved := true;
-        lane[l].reserved := b;
-      end;
-    end;
-
-    -- Sweeper, in cycles without an allocator table write. One brick out of
-    -- three in the pool stands for the slice's four out of 256.
-    if !served & pool_count() < FREE_RESERVE & evict_fill < EVICT_DEPTH then
-      if brick[hand].state = LIVE & !pending_holds(hand) then
-        if reference[hand] then
-          reference[hand] := false;
-        else
-          for t : set_t do
-            for x : way_t do
-              if table[t][x].valid & table[t][x].brick = hand then
-                undefine table[t][x];
-                table[t][x].valid := false;
-              end;
-            end;
-          end;
-          brick[hand].state := DRAIN;
-          evict_queue[evict_fill] := hand;
-          evict_fill := evict_fill + 1;
-        end;
-      end;
+    if sweep_on & (sweep_take | !(hand_free & !reference[hand])) then
       hand := (hand + 1) % BRICK_COUNT;
     end;
 
-    -- Pending entries retire once the table write is visible to every probe
-    for l : lane_t do
-      for i := 0 to PENDING_DEPTH-1 do
-        if lane[l].pending[i].valid & lane[l].pending[i].visible then
-          if lane[l].pending[i].age = VISIBLE_DELAY then
-            undefine lane[l].pending[i];
-            lane[l].pending[i].valid := false;
-          else
-            lane[l].pending[i].age := lane[l].pending[i].age + 1;
-          end;
+    -- The bit and back-pointer of a brick out of the table are never read
+    -- again before its next allocation sets them, so they are dropped.
+    for x : brick_t do
+      if !live[x] then
+        reference[x] := false;
+        if !granted(x) then
+          undefine back_way[x];
         end;
       end;
     end;
 
-    -- Table read for new updates. A lane takes an update only into an empty
-    -- probe, and the read sees the set as it stood before this cycle's
-    -- table write.
-    pushes[0] := push0;
-    pushes[1] := push1;
+    -- Pool. The search sees a released brick only in the next cycle.
+    if pool_take | refill then
+      free[next_brick] := false;
+      if refill then
+        reserve[refill_lane].valid := true;
+        reserve[refill_lane].brick := next_brick;
+      end;
+      next_valid := false;
+      undefine next_brick;
+    elsif !next_valid & scan != -1 then
+      next_valid := true;
+      next_brick := scan;
+    end;
+
+    -- Probe stages and issue register
     for l : lane_t do
+      if !lane[l].issue.valid | bank = l then
+        if loads[l] then
+          lane[l].issue.valid := true;
+          lane[l].issue.key := lane[l].compare.key;
+          lane[l].issue.brick := load_brick[l];
+          undefine lane[l].issue.value;
+        else
+          clear_update(lane[l].issue);
+        end;
+      end;
+
+      if loads[l] | !lane[l].compare.valid then
+        if moves[l] then
+          lane[l].compare.valid := true;
+          lane[l].compare.key := lane[l].read.key;
+          lane[l].compare.state := COMPARE;
+          lane[l].compare.copy := lane[l].read.copy;
+          undefine lane[l].compare.full;
+          undefine lane[l].compare.brick;
+        else
+          undefine lane[l].compare;
+          lane[l].compare.valid := false;
+        end;
+      else
+        switch lane[l].compare.state
+        case COMPARE:
+          if requests[l] then
+            lane[l].compare.full := fulls[l];
+            lane[l].compare.state := REQUEST;
+          end;
+        case REQUEST:
+          if served & serve_lane = l then
+            lane[l].compare.state := ALLOCATED;
+            lane[l].compare.brick := served_brick;
+            undefine lane[l].compare.full;
+          end;
+        case ALLOCATED:
+          if accepts[l] then
+            lane[l].compare.state := INITIALIZED;
+          end;
+        else
+        end;
+      end;
+      if lane[l].compare.valid then
+        patch(lane[l].compare.copy);
+      end;
+
+      -- The table read returns the set as it stood before this cycle's write
       if pushes[l] != 0 then
         k := lane_key(l, pushes[l]);
-        assert !lane[l].probe.valid "probe overrun";
-        lane[l].probe.valid := true;
-        lane[l].probe.key := k;
-        lane[l].probe.snapshot := old_table[key_set(k)];
-        lane[l].probe.waiting := false;
+        lane[l].read.valid := true;
+        lane[l].read.key := k;
+        lane[l].read.copy := table;
         in_flight[k] := in_flight[k] + 1;
+      elsif moves[l] then
+        undefine lane[l].read;
+        lane[l].read.valid := false;
+      end;
+      if lane[l].read.valid then
+        patch(lane[l].read.copy);
       end;
     end;
+
+    -- Table write
+    if pending.valid then
+      table[pending.way] := pending.word;
+    end;
+    prior := pending;
+    prior.push := false;
+    undefine prior.push_brick;
+    pending := next_pending;
   end;
 end;
 
@@ -768,26 +1200,26 @@ end;
 -- ===========================================================================
 
 invariant "no key in two ways"
-  forall s : set_t do forall w : way_t do forall x : way_t do
-    (w != x & table[s][w].valid & table[s][x].valid) -> table[s][w].key != table[s][x].key
-  end end end;
-
-invariant "no brick in two ways"
-  forall s : set_t do forall w : way_t do forall t : set_t do forall x : way_t do
-    ((s != t | w != x) & table[s][w].valid & table[t][x].valid)
-      -> table[s][w].brick != table[t][x].brick
-  end end end end;
-
-invariant "no key maps to two bricks"
-  forall l : lane_t do forall i : 0..PENDING_DEPTH-1 do
-    lane[l].pending[i].valid & lane[l].pending[i].visible
-      -> (match_way(table[key_set(lane[l].pending[i].key)], lane[l].pending[i].key) = -1
-          | match_way(table[key_set(lane[l].pending[i].key)], lane[l].pending[i].key) = lane[l].pending[i].brick)
+  forall w : way_t do forall x : way_t do
+    (w != x & table[w].valid & table[x].valid) -> table[w].key != table[x].key
   end end;
 
+invariant "no brick in two ways"
+  forall w : way_t do forall x : way_t do
+    (w != x & table[w].valid & table[x].valid) -> table[w].brick != table[x].brick
+  end end;
+
+invariant "every brick in exactly one place"
+  forall b : brick_t do places(b) = 1 end;
+
+invariant "no key maps to two bricks"
+  forall l : lane_t do
+    (lane[l].compare.valid
+     & (lane[l].compare.state = ALLOCATED | lane[l].compare.state = INITIALIZED))
+      -> (match_way(table, lane[l].compare.key) = -1
+          | match_way(table, lane[l].compare.key) = lane[l].compare.brick)
+  end;
+
 invariant "no update lost when the slice drains"
-  (forall l : lane_t do
-     !lane[l].probe.valid & !lane[l].issue.valid
-     & !lane[l].read.valid & !lane[l].write.valid
-   end)
+  (forall l : lane_t do lane_count(l) = 0 end)
     -> (forall k : key_t do in_flight[k] = 0 end);
