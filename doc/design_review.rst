@@ -257,10 +257,12 @@ and the bench runs are those of the top-level testbench.
        the other lane whose view still shows the victim, could evict that
        brick twice. The pipeline model never reaches this case at its size,
        and passes with the exclusion removed.
-     - serious
-     - The RTL has the exclusion. A directed test is still needed: misses E
-       (lane 0) and F (lane 1) into one set with one empty way in one
-       record, and a lane 0 miss G right behind E, with every result and
-       evicted brick compared with an in-order model.
-     - none yet (protocol model, section 3, shows the gap)
+     - minor (two lanes only)
+     - The RTL has the exclusion. The case needs two lanes in a slice, and
+       the block is built with one, so it cannot occur here. A slice of two
+       lanes would need a directed test: misses E (lane 0) and F (lane 1)
+       into one set with one empty way in one record, and a lane 0 miss G
+       right behind E, with every result and evicted brick compared with an
+       in-order model.
+     - none (protocol model, section 3, shows the gap)
      - open
