@@ -23,12 +23,16 @@ SLICE         := $(BUILD)/revb/vfu_slice
 TOP           := $(BUILD)/revb/vfu_top
 SLICE_NETLIST := $(BUILD)/vfu_slice/4_scan.v
 TOP_NETLIST   := $(BUILD)/vfu_top/4_scan.v
+TOP_ORDER     := $(BUILD)/vfu_top/5_place.scan_order
+TOP_SEED      := $(BUILD)/vfu_top/4_scan.positions
 CONFIG        := _revb
 else
 SLICE         := $(BUILD)/vfu_slice
 TOP           := $(BUILD)/vfu_top
 SLICE_NETLIST := $(SLICE)/1_synth.v
 TOP_NETLIST   := $(TOP)/1_synth.v
+TOP_ORDER     :=
+TOP_SEED      :=
 CONFIG        :=
 endif
 
@@ -243,18 +247,18 @@ $(TOP)/pdn.sum: $(TOP)/2_floorplan.odb flow/pdn.tcl flow/libs.tcl flow/vfu_top.g
 $(TOP)/3_pdn.odb: $(TOP)/pdn.sum
 	$(call stage,vfu_top) $(PNR) flow/pdn.tcl > $(TOP)/3_pdn.log 2>&1
 
-$(TOP)/scan.sum: $(TOP)/3_pdn.odb flow/scan.tcl flow/libs.tcl flow/scan_stitch.tcl flow/vfu_top.settings.tcl \
+$(TOP)/scan.sum: $(TOP)/3_pdn.odb $(TOP_SEED) flow/scan.tcl flow/libs.tcl flow/scan_stitch.tcl flow/vfu_top.settings.tcl \
                  constraints/vfu_top.func.sdc FORCE
 	$(checksum)
 $(TOP)/4_scan.odb: $(TOP)/scan.sum
-	$(call stage,vfu_top) $(PNR) flow/scan.tcl > $(TOP)/4_scan.log 2>&1
+	$(call stage,vfu_top) SEED_POSITIONS=$(TOP_SEED) $(PNR) flow/scan.tcl > $(TOP)/4_scan.log 2>&1
 
-$(TOP)/place.sum: $(TOP)/4_scan.odb flow/place.tcl flow/libs.tcl flow/vfu_top.settings.tcl \
+$(TOP)/place.sum: $(TOP)/4_scan.odb $(TOP_ORDER) flow/place.tcl flow/libs.tcl flow/vfu_top.settings.tcl \
                   $(wildcard flow/vfu_top.*_place.tcl) $(wildcard $(TOOL_HOOKS)/vfu_top.place.tcl) \
                   constraints/vfu_top.func.sdc FORCE
 	$(checksum)
 $(TOP)/5_place.odb: $(TOP)/place.sum
-	$(call stage,vfu_top) $(PNR) flow/place.tcl > $(TOP)/5_place.log 2>&1
+	$(call stage,vfu_top) SCAN_ORDER=$(TOP_ORDER) $(PNR) flow/place.tcl > $(TOP)/5_place.log 2>&1
 
 $(TOP)/5_place.png: $(TOP)/5_place.odb flow/image.tcl
 	$(call stage,vfu_top) QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(TOP)/image.log 2>&1
@@ -267,14 +271,20 @@ $(eval $(call back_end,vfu_top,$(TOP),$(SLICE)/vfu_slice_typical.lib $(SLICE)/vf
 # Frozen netlists for revision B
 # ===========================================================================
 
+# The top's core chains are reordered at placement, and revision B takes
+# that order from revision A's placement.
 ifeq ($(REVISION),b)
-$(SLICE_NETLIST) $(TOP_NETLIST): FORCE
+$(SLICE_NETLIST) $(TOP_NETLIST) $(TOP_ORDER) $(TOP_SEED): FORCE
 	$(MAKE) REVISION=a $@
 else
 $(SLICE)/4_scan.v: $(SLICE)/4_scan.odb flow/netlist.tcl
 	$(call stage,vfu_slice) NETLIST_STAGE=4_scan $(PNR) flow/netlist.tcl > $(SLICE)/4_scan.netlist.log 2>&1
 $(TOP)/4_scan.v: $(TOP)/4_scan.odb flow/netlist.tcl
 	$(call stage,vfu_top) NETLIST_STAGE=4_scan $(PNR) flow/netlist.tcl > $(TOP)/4_scan.netlist.log 2>&1
+$(TOP)/4_scan.positions: $(TOP)/4_scan.odb flow/positions.tcl
+	$(call stage,vfu_top) POSITIONS_STAGE=4_scan $(PNR) flow/positions.tcl > $(TOP)/4_scan.positions.log 2>&1
+$(TOP)/5_place.scan_order: $(TOP)/5_place.odb flow/scan_order.tcl
+	$(call stage,vfu_top) ORDER_STAGE=5_place $(PNR) flow/scan_order.tcl > $(TOP)/5_place.order.log 2>&1
 endif
 
 # ===========================================================================

@@ -11,6 +11,20 @@ source flow/$level.settings.tcl
 set netlist [expr {$revision eq "a" ? "$results/1_synth.v" : $::env(FROZEN_NETLIST)}]
 read_verilog $netlist
 link_design $level
+
+# A written netlist escapes the hierarchy divider in the names of the
+# reset synchronizers' cells and nets, so revision B gives them back
+# revision A's names.
+if {$revision eq "b"} {
+  set block [ord::get_db_block]
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string first "\\/" $name] >= 0} {
+      $object rename [string map [list "\\/" "/"] $name]
+    }
+  }
+}
+
 read_sdc constraints/$level.func.sdc
 
 # ===========================================================================

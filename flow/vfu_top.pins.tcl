@@ -108,7 +108,9 @@ spread_pins [bus_bits {evict_data* evict_valid evict_last evict_ready}] \
 # here, next to the register file.
 set own_chains {}
 foreach port [bus_bits scan_in*] {
-  if {[llength [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]]]] == 0} {
+  set pins [lmap pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]]] { get_full_name $pin }]
+  set slice_pins [lsearch -all -inline $pins u_slice*]
+  if {[llength $slice_pins] == 0} {
     regexp {\[(\d+)\]} $port -> bit
     lappend own_chains "scan_in\[$bit\]" "scan_out\[$bit\]"
   }

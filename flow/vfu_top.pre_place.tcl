@@ -231,6 +231,21 @@ set orders [lmap order $orders {
   expr {[first_stage [lindex $order end]] ? [linsert [lrange $order 0 end-1] 0 [lindex $order end]] : $order}
 }]
 
+# Revision B keeps the chains of revision A's placement, so that its
+# netlist differs only in buffers and cell sizes.
+if {$revision eq "b"} {
+  set stitched [open $::env(SCAN_ORDER)]
+  set given [dict create]
+  while {[gets $stitched line] >= 0} {
+    dict set given [lindex $line 0] [lmap name [lrange $line 1 end] { $block findInst $name }]
+  }
+  close $stitched
+  set orders [lmap port $core_ports { dict get $given $port }]
+  if {"NULL" in [concat {*}$orders]} {
+    error "revision A's chain order names flops that this netlist lacks"
+  }
+}
+
 # ===========================================================================
 # Restitching
 # ===========================================================================
