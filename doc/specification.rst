@@ -587,12 +587,33 @@ The power measured on the workload replaces this estimate.
 10.6 Revision B
 ---------------
 
-Revision B removes a strip of 6% of the die height (about 24 um) along the
-north edge. It keeps the die width and the south edge and lowers the north
-edge. Each slice row loses about 12 um, so a slice is about 178 um tall and
-its utilization rises to about 57.6% (18,460 / (180 x 178)), within the 65%
-allowed. The netlist stays frozen, and both levels are re-placed and
-re-routed with buffering and sizing only.
+Revision B removes a strip of 6% of the die height along the north edge. It
+keeps the die width and the south edge and lowers the north edge. Each
+slice row gives up 46 cell rows (12.42 um), so the outlines are those in
+the table below, and the strip is 24.84 um (6.06% of revision A's height).
+
+====================== ============================ =========================
+Quantity               Revision A                   Revision B
+====================== ============================ =========================
+Slice outline          195.804 x 198.450 um         195.804 x 186.030 um
+Top outline            901.692 x 409.860 um         901.692 x 385.020 um
+Slice utilization      54% (outline)                57.6% (same cells)
+====================== ============================ =========================
+
+The netlist stays frozen. Revision B starts from revision A's netlist after
+the scan swap and stitching, and takes the order of the top's core chains
+from revision A's placement, so that the scan chains are the same. Both
+levels are then placed and routed again, and only buffers, cell sizes and
+the clock trees are new. The sign-off configuration of each level in
+revision B compares its final netlist, ports and pin order with revision
+A's final layout.
+
+The west, east and south pins of the top keep revision A's coordinates and
+layers, because they lie below 88% of revision A's height (360.68 um). The
+``evict_*`` pins keep their places along the lowered north edge and their
+order. The pins of the slice keep their order on its west and east edges.
+Their band shrinks with the slice (4.0 to 96.03 um), and an M6 pin that
+comes within one M6 pitch of a supply strap moves to M4.
 
 11. Workload
 ============

@@ -43,8 +43,9 @@ set port_strip     3.0
 
 # Width of the strips beside the record pins of u_slice0 and u_slice4 that
 # hold dispatch's record registers, and side of the boxes that hold merge
-# registers beside the slice pins they drive
-set record_strip   8.0
+# registers beside the slice pins they drive. Revision B's record pins stand
+# 12% closer, so its strips are wider and keep revision A's density.
+set record_strip   [dict get {a 8.0 b 9.5} $revision]
 set pin_box        5.0
 
 # West, east and south pins stay below this share of revision A's die

@@ -3,6 +3,10 @@
 # Slice sign-off settings of both revisions
 # ---------------------------------------------------------------------------
 
+# The slice is tested in all eight places of the top, and the longest
+# gate-level runs took over the default 20 minutes on a loaded machine
+patience = 2
+
 # ===========================================================================
 # Modes
 # ===========================================================================
