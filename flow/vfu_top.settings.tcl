@@ -64,9 +64,15 @@ set m5_offset       0.3
 set m6_width        0.288
 set m6_pitch        5.4
 set m6_offset       0.513
+
+# The static drop at the top is read with each slice's load drawn from the
+# middle of its M6 supply pins, whose 0.288 um straps then carry it to the
+# nearest M7 pair (1.32 ohm a micron). The M7 pairs therefore repeat 24
+# times between slice columns (207.792 um) and one pair straddles each
+# slice's centre line.
 set m7_width        0.544
-set m7_pitch        10.8
-set m7_offset       2.0
+set m7_pitch        8.658
+set m7_offset       1.704
 set strap_spacing   0.096
 
 # ===========================================================================
