@@ -46,6 +46,18 @@ sign-off  vfu_top      sign-off   +0.2             n/a                +1.9   n/a
 flat-2    both         route      +0.3             see record         -6.2   n/a      n/a   n/a              commit d059667, flat timing
 sign-off  vfu_slice    sign-off   +5.4             n/a                +8.3   n/a      0     10,449           commit 6a19ab4, whole run
 sign-off  vfu_top      sign-off   +0.2             n/a                +1.9   n/a      0     13,241           commit 6a19ab4, whole run
+sign-off  vfu_slice    sign-off   +5.4             n/a                +8.3   n/a      0     10,449           commit fa541d3, whole, gatesim timed out
+revb-1    vfu_slice    placement  +11.0            0                  n/a    n/a      n/a   21,223 (design)  commit 7fd0b87, revision B
+revb-1    vfu_slice    route      -39.0            -1,201             +0.3   613      0     22,145 (design)  commit 7fd0b87, revision B
+revb-1    vfu_slice    repair     -7.7             -141               +0.3   n/a      0     22,153 (design)  commit 7fd0b87, revision B
+sign-off  vfu_slice    sign-off   +4.4             n/a                +5.0   n/a      n/a   see record       revision B, timing only
+revb-1    vfu_top      global     see record       see record         n/a    31,620   n/a   see record       own placement, not routed
+revb-1    vfu_top      route      n/a              n/a                n/a    2,954    122   see record       seeded placement, not kept
+grid-1    vfu_top      route      -0.6             -1                 -0.4   1,960    0     see record       commit 0ed9ff8
+grid-1    vfu_top      repair     +7.7             0                  +1.0   n/a      0     see record       commit 0ed9ff8, three rounds
+sign-off  vfu_top      sign-off   +2.6             n/a                +1.4   n/a      n/a   see record       commit 0ed9ff8, timing and IR only
+revb-1    vfu_top      route      -82.8            -12,490            n/a    2,672    0     see record       commit 0ed9ff8, revision B
+revb-1    vfu_top      repair     -10.6            -86                +4.3   n/a      0     see record       commit 0ed9ff8, revision B
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,
@@ -54,5 +66,6 @@ The records of these runs are in this folder: ``synth_1.rst``,
 ``signoff_slice_1.rst``, ``signoff_top_1.rst``, ``checks_1.rst``,
 ``place_4_slice.rst``, ``route_2_slice.rst``, ``route_2_top.rst``,
 ``route_3.rst``, ``mutants_slice_2.rst``, ``signoff_top_2.rst``,
-``route_4_top.rst``, ``checks_2.rst``, ``signoff_top_3.rst``, ``mutants_slice_3.rst`` and
-``signoff_slice_3.rst``.
+``route_4_top.rst``, ``checks_2.rst``, ``signoff_top_3.rst``,
+``mutants_slice_3.rst``, ``signoff_slice_3.rst``, ``signoff_slice_4.rst``,
+``revb_1.rst`` and ``grid_1.rst``.
