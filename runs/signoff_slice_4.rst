@@ -3,9 +3,9 @@
 .. Whole sign-off runs of the slice on the landed testbench
 .. ===========================================================================
 
-==================================================
+===================================================
 Run sign-off-slice-4: slice on the landed testbench
-==================================================
+===================================================
 
 The slice of run route-2 (same layout and GDS, rebuilt from commit fa541d3
 with identical results) was run whole twice with the testbench of commit
