@@ -187,9 +187,11 @@ and the bench runs are those of the top-level testbench.
        the M7 straps with the top's own cells only and can pass a weak grid.
      - serious
      - The top's sign-off configuration carries each slice's power, macros
-       and logic on the workload, as a macro load on its supply pins (10.5).
+       and logic on the workload, as a macro load on its supply pins, and
+       the 3% limit is shared equally between the two levels (10.5).
      - sign-off IR drop at the top
-     - open
+     - open; 1.00% on VDD and 1.06% on VSS against the top's 1.5% share
+       (run grid-1), to be read again on the final layout
    * - R19
      - Two hits of one beat, in the same lane of two columns, need one
        result slot in one cycle. Four such beats make the last result four

@@ -492,23 +492,43 @@ West and east regions  862 - 756                    106 um together
 ====================== ============================ =========================
 
 The first synthesis with one lane a slice measured far more standard-cell
-area than the plan's estimate, so the outline was set from it. The RTL is
-frozen as of commit db6719b, and the outline of each level that 54%
-partition utilization and the 2.2 aspect ratio give is stated in the table
-below. After the freeze an RTL change needs a reason from a report, a
-review or a failing test.
+area than the plan's estimate, so the outline was set from the netlist of
+that time after the scan swap: 8,796 um2 of standard cells, 152 um2 of
+taps and 11,798 um2 of macros. At 54% these need a core of
+20,746 / 0.54 = 38,419 um2. The slice's width is set by the top, whose die
+must be 2.2 times as wide as it is tall with two rows of four slices, and
+the core is rounded to whole sites (0.054 um) and rows (0.270 um). The rows
+stop 0.54 um inside the die on every side. The RTL is frozen as of commit
+db6719b, and the outlines that follow are stated in the table below. After
+the freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 ====================== ============================ =========================
 Quantity               Derivation                   Measured
 ====================== ============================ =========================
 Payload banks          8 x 16.72 x 84.0 um          11,236 um2
 Table macros           2 x 8.36 x 33.6 um           562 um2
-Standard cells         first synthesis, one lane    18,473 um2
-Slice outline          195.804 x 198.450 um         die_area_um2 38,857
-Top outline            901.692 x 409.860 um         die_area_um2 369,567
-Aspect ratio           901.692 / 409.860            2.2
-Channels               vertical and horizontal      11.988 and 11.880 um
+Standard cells         set at the outline           8,796 um2
+Taps                   columns 25 um apart          152 um2
+Core needed            (8,796 + 152 + 11,798)       38,419 um2
+                       / 0.54
+Slice core             194.724 x 197.370 um         38,433 um2
+Slice outline          core + 2 x 0.54 um           195.804 x 198.450 um,
+                                                    die_area_um2 38,857
+Channels               222 sites and 44 rows        11.988 and 11.880 um
+Top height             2 x 198.450 + 11.880         409.860 um
+                       + 2 x 0.54
+Top width              2.2 x 409.860, whole sites   901.692 um,
+                                                    die_area_um2 369,567
+East region            556 sites                    30.024 um
+West region            901.692 - 30.024             52.488 um
+                       - 4 x 195.804 - 3 x 11.988
 ====================== ============================ =========================
+
+The frozen netlist holds 8,633 um2 of standard cells after the scan swap
+and 154 um2 of taps, 53.6% of the slice core with the macros (the scan
+database of commit 81df7ad's flow). Run synth-1 reported 18,473 um2 for
+the slice, macros included, before the lookup was pipelined again.
 
 The slice stands at 54.8% after placement and at 57.8% once the clock
 tree, hold buffers and repair are in (sign-off of run route-1).
@@ -526,7 +546,7 @@ channel of about 10 um, which holds the bank-side crossbar flops and hold
 buffers. The four pairs take about 174 um (4 x (2 x 16.72 + 10)) of the
 slice width. The logic band below the banks holds the forward, result and
 eviction paths near the west and east edges, and the lanes, the allocator
-and the four table macros between them. Banks are never stacked, because
+and the two table macros of the lane between them. Banks are never stacked, because
 revision B leaves a slice about 178 um tall, too short for two banks and a
 logic band.
 
@@ -573,8 +593,11 @@ through one register in each slice of a row, like the beat records.
 ---------------------------
 
 Each slice carries its supply on M6 straps, which the M7 straps of the top
-join. The static IR-drop limit of 3% is shared out as 2% inside a slice and
-1% at the top, because the drops of the two levels add. The slice check uses
+join. The static IR-drop limit of 3% is shared out equally, 1.5% inside a
+slice and 1.5% at the top, because the drops of the two levels add. The
+share was set from the measured drops, 0.73% in the slice (run
+sign-off-slice-3) and 1.00% on VDD and 1.06% on VSS at the top (run
+grid-1). The slice check uses
 2.5 mW for each payload bank and 1.2 mW for each table macro, 22.4 mW for
 a slice of one lane.
 
