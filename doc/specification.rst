@@ -585,6 +585,16 @@ slices runs register to register. ``hclk`` serves only the register file.
 Clock gates are integrated clock-gate cells behind a wrapper, with their
 test enable on ``scan_en``.
 
+The port budgets of ``vfu_top`` (interface description, section 2.6) count
+from a reference register inside ``vfu_top``, chosen for ``clk`` and
+``hclk`` apart at each corner. It is the register outside the eight slices
+and the macros whose clock arrival on the extracted wires, midway between
+its early and late values, lies nearest the mean arrival of those
+registers. The slices are left out because ``vfu_top`` is delivered as a
+block whose timing views and sign-off time every slice as a macro, and the
+integrator's budgets must count from the same register. Flat timing across
+the hierarchy uses the same reference (run flat-3).
+
 ``scan_en``, the scan chains of the slices and the core reset reach the
 slices through repeaters in the channels. The core reset then passes
 through one register in each slice of a row, like the beat records.

@@ -57,11 +57,15 @@ if {[info exists ::env(FLAT_ESTIMATE)]} {
 # Design
 # ===========================================================================
 
-set corner [setting FLAT_CORNER]
-set mode   [setting FLAT_MODE]
-set clocks [setting FLAT_CLOCKS]
-set report [setting FLAT_REPORT]
+set corner    [setting FLAT_CORNER]
+set mode      [setting FLAT_MODE]
+set clocks    [setting FLAT_CLOCKS]
+set reference [setting FLAT_REFERENCE]
+set report    [setting FLAT_REPORT]
 set_thread_count [setting THREADS]
+if {$reference ni {top all}} {
+  fail "FLAT_REFERENCE is $reference, top or all expected"
+}
 
 set top_netlist   [input_file FLAT_TOP_NETLIST]
 set slice_netlist [input_file FLAT_SLICE_NETLIST]
@@ -87,28 +91,99 @@ if {[catch {
   read_verilog $slice_netlist
   read_verilog $top_netlist
   link_design vfu_top
-
-  # With a built tree the port budgets count from the registers' mean
-  # clock arrival, as in the flow after its clock tree stage
-  if {$clocks eq "propagated"} {
-    set ::clock_tree_built 1
-  }
-  read_sdc $constraints
-  if {$clocks eq "propagated"} {
-    set_propagated_clock [all_clocks]
-  }
 } message]} {
   fail $message
 }
-
-# ===========================================================================
-# Parasitics
-# ===========================================================================
 
 set slices [get_cells -quiet -filter "ref_name == vfu_slice" *]
 if {[llength $slices] != 8} {
   fail "[llength $slices] slices linked, 8 expected"
 }
+
+# ===========================================================================
+# Constraints and parasitics
+# ===========================================================================
+
+# The port budgets count from the register nearest the mean clock arrival.
+# Sign-off of the top times every slice as a macro and ranks only the top's
+# own registers, on extracted wires, so this session ranks the same set
+# after the parasitics are read. FLAT_REFERENCE=all is the former session,
+# in which sign-off's own procedure ranked every register, the slices'
+# included, before the parasitics were read.
+proc at_mean_arrival {clock} {
+  if {$::clocks ne "propagated"} {
+    lappend ::references [format "%-4s clock edge, clocks ideal" $clock]
+    return [list -clock $clock]
+  }
+  set_propagated_clock [get_clocks $clock]
+  set slice_names [lmap slice $::slices { get_full_name $slice }]
+
+  set arrivals {}
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] in $slice_names} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+
+    # Clock gates and dividers belong to the tree
+    set drives_clock 0
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set drives_clock 1
+      }
+    }
+    if {$drives_clock} continue
+
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      error "no arrival of $clock at $name"
+    }
+    dict set arrivals $name [expr {($early + $late) / 2}]
+    dict set pins $name $pin
+  }
+  if {[dict size $arrivals] == 0} {
+    error "$clock reaches none of the top's own registers"
+  }
+
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set nearest ""
+  foreach name [lsort [dict keys $arrivals]] {
+    set offset [expr {abs([dict get $arrivals $name] - $mean)}]
+    if {$nearest eq "" || $offset < $least} {
+      set nearest $name
+      set least $offset
+    }
+  }
+  set chosen [format "%-4s %s at %.1f ps, mean %.1f ps of %d registers" \
+    $clock $nearest [dict get $arrivals $nearest] $mean [dict size $arrivals]]
+  lappend ::references $chosen
+  puts "flat_timing: reference $chosen"
+  return [list -clock $clock -reference_pin [dict get $pins $nearest]]
+}
+
+proc read_constraints {path} {
+  if {[catch {
+    # Sign-off's procedure ranks registers only once a tree is built
+    if {$::clocks eq "propagated"} {
+      set ::clock_tree_built 1
+    }
+    read_sdc $path
+    if {$::clocks eq "propagated"} {
+      set_propagated_clock [all_clocks]
+    }
+  } message]} {
+    fail $message
+  }
+}
+
+set references {}
+if {$reference eq "all"} {
+  read_constraints $constraints
+  lappend references "sign-off's procedure over every register, before the parasitics"
+}
+
 if {[catch {
   read_spef $top_spef
   foreach slice $slices {
@@ -116,6 +191,28 @@ if {[catch {
   }
 } message]} {
   fail $message
+}
+
+# The committed constraints source sign-off's budget procedures, whose
+# at_mean_arrival would replace the one above. They are read from a copy
+# without that line.
+if {$reference eq "top"} {
+  set budget_source "source /opt/signoff/sdc.tcl"
+  set input [open $constraints]
+  set lines [split [read $input] \n]
+  close $input
+  set kept [lsearch -all -inline -exact -not $lines $budget_source]
+  if {[llength $lines] - [llength $kept] != 1} {
+    fail "$constraints has no single line \"$budget_source\""
+  }
+  set copy [file rootname $report].sdc
+  set output [open $copy w]
+  puts -nonewline $output [join $kept \n]
+  close $output
+  read_constraints $copy
+  if {[llength $references] != 2} {
+    fail "[llength $references] budget references chosen, 2 expected (clk and hclk)"
+  }
 }
 
 # ===========================================================================
@@ -199,7 +296,11 @@ set out [open $report w]
 puts $out "Flat timing of vfu_top with [llength $slices] slices, $mode mode, $corner corner"
 puts $out "top      $top_netlist, $top_spef"
 puts $out "slice    $slice_netlist, $slice_spef"
-puts $out "clocks   $clocks\n"
+puts $out "clocks   $clocks"
+foreach line $references {
+  puts $out "budgets  $line"
+}
+puts $out ""
 puts $out $annotation
 puts $out [captured report_tns -max -digits 1]
 puts $out [captured report_tns -min -digits 1]
