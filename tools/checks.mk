@@ -12,7 +12,7 @@ CHECK_THREADS ?= 4
 
 .PHONY: checks scan-shift scan-shift-swapped four-state four-state-unreset \
         equivalence equivalence-slice equivalence-top equivalence-mutated \
-        flat-timing flat-timing-truncated
+        flat-timing flat-timing-truncated flat-timing-all-registers
 
 checks: scan-shift four-state equivalence flat-timing
 
@@ -116,8 +116,9 @@ FLAT_TOP_SPEF      ?= $(TOP)/9_final_%.spef
 FLAT_SLICE_SPEF    ?= $(SLICE)/9_final_%.spef
 FLAT_CLOCKS        ?= propagated
 endif
-FLAT_SESSIONS ?= func:SS func:FF shift:SS shift:FF
-FLAT_OUT      ?= $(CHECKS)/flat
+FLAT_SESSIONS  ?= func:SS func:FF shift:SS shift:FF
+FLAT_REFERENCE ?= top
+FLAT_OUT       ?= $(CHECKS)/flat
 
 flat_estimate = FLAT_ESTIMATE=$(1) FLAT_DB=$(2)/5_place.odb FLAT_SPEF=$(3) THREADS=$(CHECK_THREADS) \
                 SLICE_LEF=$(SLICE)/vfu_slice.lef SLICE_LIB=$(SLICE)/vfu_slice_slow.lib \
@@ -130,7 +131,8 @@ session_name   = $(FLAT_OUT)/$(session_mode).$(session_corner)
 flat_session = FLAT_MODE=$(session_mode) FLAT_CORNER=$(session_corner) FLAT_SDC=constraints/vfu_top.$(session_mode).sdc \
                FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
                FLAT_TOP_SPEF=$(subst %,$(session_corner),$(1)) FLAT_SLICE_SPEF=$(subst %,$(session_corner),$(2)) \
-               FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORT=$(session_name).rpt THREADS=$(CHECK_THREADS) \
+               FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REFERENCE=$(FLAT_REFERENCE) FLAT_REPORT=$(session_name).rpt \
+               THREADS=$(CHECK_THREADS) \
                $(FLAT_STA) scripts/flat_timing.tcl > $(session_name).log 2>&1
 
 # Each session is one mode at one corner. Every session runs, and the
@@ -157,3 +159,14 @@ flat-timing-truncated:
 	awk '/^\*D_NET/ { nets++ } nets <= 1000' $(subst %,SS,$(FLAT_SLICE_SPEF)) > $(FLAT_OUT)/vfu_slice.spef
 	@session=shift:SS; ! $(call flat_session,$(FLAT_TOP_SPEF),$(FLAT_OUT)/vfu_slice.spef); status=$$?; \
 	  grep -h "^flat_timing" $(session_name).log; exit $$status
+
+# Bad input, which must fail: the budget reference ranked over every register, the slices'
+# included, before the parasitics are read, in the functional mode at FF.
+# The run must fail on hold, which res_tready into the result merge misses.
+flat-timing-all-registers: FLAT_OUT = $(CHECKS)/flat/all_registers
+flat-timing-all-registers: FLAT_REFERENCE = all
+flat-timing-all-registers:
+	@mkdir -p $(FLAT_OUT)
+	@session=func:FF; ! $(call flat_session,$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF)); status=$$?; \
+	  grep -h "^flat_timing" $(session_name).log; \
+	  [ $$status = 0 ] && grep -q "^flat_timing: FAIL func FF: .*hold slack -" $(session_name).log
