@@ -348,3 +348,96 @@ function:
 
 ci:
 	scripts/ci_steps.sh
+
+# ===========================================================================
+# Hand-off views of the top
+# ===========================================================================
+
+# The views are made from the final layout where the flow left it, and the
+# stages are not prerequisites, so a missing layout fails here instead of
+# starting a layout run.
+HANDOFF       := $(BUILD)/handoff/$(REVISION)
+HANDOFF_VIEWS := $(HANDOFF)/vfu_top
+HANDOFF_FILES := vfu_top.gds vfu_top.lef vfu_top.pins.csv vfu_top_slow.lib vfu_top_typical.lib vfu_top_fast.lib \
+                 vfu_top.v vfu_top_slow.spef vfu_top_typical.spef vfu_top_fast.spef vfu_top.func.sdc vfu_top.shift.sdc
+HANDOFF_SOURCES := $(TOP)/9_final.odb $(TOP)/9_final.v $(TOP)/9_final_SS.spef $(TOP)/9_final_TT.spef \
+                   $(TOP)/9_final_FF.spef $(TOP)/vfu_top.gds $(SLICE)/vfu_slice.lef $(SLICE)/vfu_slice_slow.lib \
+                   $(SLICE)/vfu_slice_typical.lib $(SLICE)/vfu_slice_fast.lib
+
+HANDOFF_CORNER_slow    := SS
+HANDOFF_CORNER_typical := TT
+HANDOFF_CORNER_fast    := FF
+
+handoff_model = $(call stage,vfu_top) CORNER=$(1) HANDOFF=$(HANDOFF_VIEWS) HANDOFF_STEP=model \
+                HANDOFF_SDC=$(HANDOFF)/view.sdc $(PNR) flow/handoff.tcl > $(HANDOFF)/model_$(1).log 2>&1
+
+.PHONY: handoff handoff-check handoff-check-bad
+
+handoff: $(HANDOFF_VIEWS)/MANIFEST.sha256
+
+$(HANDOFF)/sources.sum: $(HANDOFF)/view.sdc constraints/vfu_top.func.sdc constraints/vfu_top.shift.sdc \
+                        flow/handoff.tcl flow/libs.tcl FORCE
+	@mkdir -p $(HANDOFF_VIEWS)
+	@sha256sum $(filter-out FORCE,$^) $(HANDOFF_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Timing views without the port drivers, as for the slice
+$(HANDOFF)/view.sdc: constraints/vfu_top.func.sdc
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF_VIEWS)/vfu_top.lef: $(HANDOFF)/sources.sum
+	$(call handoff_model,SS)
+	$(call handoff_model,TT)
+	$(call handoff_model,FF)
+$(HANDOFF_VIEWS)/vfu_top.pins.csv $(HANDOFF_VIEWS)/vfu_top_slow.lib $(HANDOFF_VIEWS)/vfu_top_typical.lib \
+$(HANDOFF_VIEWS)/vfu_top_fast.lib: $(HANDOFF_VIEWS)/vfu_top.lef
+
+# Each mode's constraints with the reference register written out, because
+# the project's own copies need the sign-off helper of this machine to
+# choose it
+$(HANDOFF_VIEWS)/vfu_top.func.sdc $(HANDOFF_VIEWS)/vfu_top.shift.sdc: $(HANDOFF_VIEWS)/vfu_top.%.sdc: $(HANDOFF)/sources.sum
+	$(call stage,vfu_top) CORNERS="SS FF" HANDOFF=$(HANDOFF_VIEWS) HANDOFF_STEP=constraints HANDOFF_MODE=$* \
+	$(PNR) flow/handoff.tcl > $(HANDOFF)/constraints_$*.log 2>&1
+
+$(HANDOFF_VIEWS)/vfu_top.gds: $(HANDOFF)/sources.sum
+	cp $(TOP)/vfu_top.gds $@
+$(HANDOFF_VIEWS)/vfu_top.v: $(HANDOFF)/sources.sum
+	cp $(TOP)/9_final.v $@
+$(HANDOFF_VIEWS)/vfu_top_slow.spef $(HANDOFF_VIEWS)/vfu_top_typical.spef $(HANDOFF_VIEWS)/vfu_top_fast.spef: \
+$(HANDOFF_VIEWS)/vfu_top_%.spef: $(HANDOFF)/sources.sum
+	cp $(TOP)/9_final_$(HANDOFF_CORNER_$*).spef $@
+
+$(HANDOFF_VIEWS)/MANIFEST.sha256: $(addprefix $(HANDOFF_VIEWS)/,$(HANDOFF_FILES))
+	cd $(HANDOFF_VIEWS) && sha256sum $(HANDOFF_FILES) > MANIFEST.sha256
+
+# ---------------------------------------------------------------------------
+# Readback
+# ---------------------------------------------------------------------------
+
+HANDOFF_CHECK = python3 scripts/handoff_check.py --layout-tool "$(PNR)" --slice-lib SS=$(SLICE)/vfu_slice_slow.lib \
+                --slice-lib TT=$(SLICE)/vfu_slice_typical.lib --slice-lib FF=$(SLICE)/vfu_slice_fast.lib
+
+handoff-check:
+	$(HANDOFF_CHECK) $(HANDOFF_VIEWS) --out $(HANDOFF)/check
+
+# Bad input, which must fail: a copy of the views with the fast Liberty cut
+# short and a manifest that agrees with it, so that only its read fails, and
+# a copy without the typical parasitics
+HANDOFF_BAD := $(HANDOFF)/bad
+
+handoff-check-bad:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	cp -al $(HANDOFF_VIEWS) $(HANDOFF_BAD)/truncated
+	rm $(HANDOFF_BAD)/truncated/vfu_top_fast.lib $(HANDOFF_BAD)/truncated/MANIFEST.sha256
+	head -n 2000 $(HANDOFF_VIEWS)/vfu_top_fast.lib > $(HANDOFF_BAD)/truncated/vfu_top_fast.lib
+	cd $(HANDOFF_BAD)/truncated && sha256sum $(HANDOFF_FILES) > MANIFEST.sha256
+	$(HANDOFF_CHECK) $(HANDOFF_BAD)/truncated --out $(HANDOFF_BAD)/truncated.check > $(HANDOFF_BAD)/truncated.log 2>&1; \
+	  status=$$?; grep "FAIL" $(HANDOFF_BAD)/truncated.log; \
+	  test $$status -eq 1 && grep -q "FAIL vfu_top_fast.lib" $(HANDOFF_BAD)/truncated.log
+	cp -al $(HANDOFF_VIEWS) $(HANDOFF_BAD)/missing
+	rm $(HANDOFF_BAD)/missing/vfu_top_typical.spef
+	$(HANDOFF_CHECK) $(HANDOFF_BAD)/missing --out $(HANDOFF_BAD)/missing.check > $(HANDOFF_BAD)/missing.log 2>&1; \
+	  status=$$?; grep "FAIL" $(HANDOFF_BAD)/missing.log; \
+	  test $$status -eq 1 && grep -q "FAIL vfu_top_typical.spef is listed" $(HANDOFF_BAD)/missing.log
