@@ -321,6 +321,53 @@ compare-pins-moved:
 count-vt: $(SLICE)/5_place.odb $(TOP)/5_place.odb
 	python3 scripts/count_vt.py $(SLICE)/5_place.v $(TOP)/5_place.v
 
+# Clock arrival at the slice's port registers, and at the top's port
+# registers and slice clock pins with every slice linked in, one mode and
+# corner a session. A pin more than SKEW_WINDOW ps from the mean of its
+# group fails. Every session runs, and the target fails if any of them does.
+SKEW_WINDOW  ?= 34
+SKEW_MODES   ?= func shift
+SKEW_CORNERS ?= SS TT FF
+SKEW_THREADS ?= 2
+SKEW_OUT     ?= $(BUILD)/checks/skew/rev$(REVISION)
+
+# $(1) level, $(2) its folder, $(3) the slice's folder, $(4) report and log
+# without their extension
+skew_session = SKEW_LEVEL=$(1) SKEW_MODE=$$mode SKEW_CORNER=$$corner SKEW_WINDOW=$(SKEW_WINDOW) \
+               SKEW_NETLIST=$(2)/9_final.v SKEW_SPEF=$(2)/9_final_$$corner.spef SKEW_SDC=constraints/$(1).$$mode.sdc \
+               SKEW_SLICE_NETLIST=$(3)/9_final.v SKEW_SLICE_SPEF=$(3)/9_final_$$corner.spef \
+               SKEW_REPORT=$(4).rpt THREADS=$(SKEW_THREADS) $(PNR) scripts/clock_skew.tcl > $(4).log 2>&1
+
+skew_run = $(call skew_session,$(1),$(2),$(SLICE),$(3)) || failed=1; \
+           grep -h "^clock_skew" $(3).log || tail -n 3 $(3).log
+
+.PHONY: clock-skew clock-skew-shifted
+
+clock-skew:
+	@mkdir -p $(SKEW_OUT)
+	@failed=0; \
+	for mode in $(SKEW_MODES); do \
+	  for corner in $(SKEW_CORNERS); do \
+	    $(call skew_run,vfu_slice,$(SLICE),$(SKEW_OUT)/vfu_slice.$$mode.$$corner); \
+	    $(call skew_run,vfu_top,$(TOP),$(SKEW_OUT)/vfu_top.$$mode.$$corner); \
+	  done; \
+	done; \
+	exit $$failed
+
+# Bad input, which must fail: revision A's top in the functional mode at SS
+# with 60 ps added into the buffer that drives one slice's clock pin. The
+# check must fail on that pin.
+SKEW_DELAYED := u_slice0/clk
+SKEW_SHIFTED := $(BUILD)/checks/skew/shifted/vfu_top.func.SS
+
+clock-skew-shifted:
+	@mkdir -p $(dir $(SKEW_SHIFTED))
+	@mode=func; corner=SS; \
+	SKEW_DELAYED_PIN=$(SKEW_DELAYED) SKEW_ADDED_DELAY=60 \
+	$(call skew_session,vfu_top,$(BUILD)/vfu_top,$(BUILD)/vfu_slice,$(SKEW_SHIFTED)); \
+	status=$$?; grep -h "^clock_skew: \(bad\|FAIL\|PASS\)" $(SKEW_SHIFTED).log; \
+	test $$status -eq 1 && grep -q "^clock_skew: FAIL .*$(SKEW_DELAYED) [0-9.]* ps from the mean of the slice clock pins" $(SKEW_SHIFTED).log
+
 # Constraints and taps of the placed DEF, before routing
 $(SLICE)/5_place.def: $(SLICE)/5_place.odb
 $(TOP)/5_place.def: $(TOP)/5_place.odb
@@ -338,7 +385,7 @@ top-early: $(TOP)/5_place.def
 include model/model.mk
 include tools/checks.mk
 
-.PHONY: function ci
+.PHONY: function ci signoff
 
 # Lock, design description, testbench, mutants and coverage, with the slice
 # tested in place
@@ -348,6 +395,11 @@ function:
 
 ci:
 	scripts/ci_steps.sh
+
+# Both revisions from RTL to GDS, the four whole sign-off runs and every
+# project check, one verdict line a step. Outside continuous integration.
+signoff:
+	THREADS=$(THREADS) scripts/signoff_steps.sh
 
 # ===========================================================================
 # Hand-off views of the top

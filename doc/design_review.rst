@@ -109,7 +109,9 @@ and the bench runs are those of the top-level testbench.
      - The channels hold rows for clock buffers, repeaters and boundary
        buffers, and the clock is an H-tree from the central crossing (10).
      - top clock tree, port skew at SS
-     - open; the H-tree is built and the port registers lie within 34 ps in the flow, the sign-off clock check of the top is pending
+     - closed; on the routed top the slice clock pins lie within 22.1 ps
+       of their mean, the top's port registers within 11.1 ps and the port
+       registers of both levels within 33.6 ps at SS (run skew-1)
    * - R10
      - The planned storage alone needs about 9,500 flops a slice, so the
        planned cell area was low and the slice would sit at 59%.
@@ -226,16 +228,27 @@ and the bench runs are those of the top-level testbench.
      - The side queue holds eight entries and dispatch keeps at most eight
        hits outstanding per lane, counted until each result reaches the
        east region (4.1).
-     - slice test with the hit limit reached; bench runs table and random
-     - open
+     - bench runs table (every lane queue) and random (one drawn lane
+       queue). A lane stopped on a set-conflict eviction with
+       ``evict_ready`` low takes a gapless stream of one-hit beats, and the
+       pixel port must stop after exactly eight hits. A run fails if no
+       lane is seen held at the limit. The lane queue's own assertion
+       reports a side-queue overflow in every RTL run.
+     - closed. Both runs pass, and every lane queue tried stopped at eight
+       hits.
    * - R23
      - The reorder buffer's ready limit of 30 ignored three allocations in
        flight, so 33 beats could be held in 32 entries.
      - serious
      - The limit counts every allocation stage between dispatch and the
        buffer, including the relay stages across the die.
-     - result merge unit test (at most 32 beats held)
-     - open
+     - every bench run, which bounds the occupancy from below at the ports
+       once the pixel port has been stopped for eight cycles and fails
+       above 32, and bench run backpressure, which fills the buffer at one
+       beat a cycle with the results stopped. A 33rd beat would also reuse
+       a live sequence number and lose a result, which the result checks
+       of every run catch.
+     - closed. The filled buffer holds 32 beats, and no run shows more.
    * - R24
      - The front end and the result merge exchanged allocations, ready and
        hit returns across the whole die in one cycle, which the plan forbids.
@@ -250,8 +263,11 @@ and the bench runs are those of the top-level testbench.
        beat with an allocating hit uses the whole latency reserve.
      - minor
      - Accepted. The latency run measures the bound on such beats (7.4).
-     - bench run latency
-     - open
+     - bench run latency, with 48 beats whose hits allocate in sets with a
+       free way, spaced so that they meet no stall event, then the same
+       beats on resident bricks.
+     - closed. Allocating beats take 27 cycles at most (24 for the same
+       beats resident), and resident beats 26 over the whole run.
    * - R26
      - The allocator's choice excludes a way that the take cycle's table
        write rewrote. Without the exclusion, a decision that puts a reserved

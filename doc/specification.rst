@@ -578,10 +578,14 @@ The ``clk`` tree is an H-tree whose root sits at the crossing of the central
 vertical and horizontal channels, fed from the ``clk`` pin at the south end
 of the central vertical channel. Its arms feed taps in the west region, at
 the first and third crossings and in the east region, below which the
-registers get a conventional tree. Slice clock pins and the port registers of
-the top are balanced to within 34 ps of their mean clock arrival, the window
-that applies to port registers at both levels, because every hop between
-slices runs register to register. ``hclk`` serves only the register file.
+registers get a conventional tree. The window for port registers at both
+levels is 34 ps from their mean clock arrival, because every hop between
+slices runs register to register. At the top it holds for the slice clock
+pins, for the top's port registers, and for the port registers of the
+slices and the top taken together. A slice's clock pin leads its own
+registers by the slice's insertion delay (about 219 ps at SS), so the slice
+clock pins form a group of their own. ``make clock-skew`` measures these
+groups on the routed layouts of both levels (run skew-1). ``hclk`` serves only the register file.
 Clock gates are integrated clock-gate cells behind a wrapper, with their
 test enable on ``scan_en``.
 
