@@ -3,9 +3,9 @@
 .. Slice mutants under every bench run
 .. ===========================================================================
 
-=================================================
+==================================================
 Run mutants-slice-2: slice mutants, all bench runs
-=================================================
+==================================================
 
 The slice's own mutant draw was run again with
 ``signoff run signoff/vfu_slice.toml --only design,bench,mutants`` after

@@ -3,9 +3,9 @@
 .. Routed repair of the top on sign-off's budgets
 .. ===========================================================================
 
-=====================================================
+======================================================
 Run route-4 (top): routed repair on sign-off's budgets
-=====================================================
+======================================================
 
 The top was rebuilt with ``make THREADS=8 top-gds`` on the placement and
 routes of run route-2, with a new routed repair stage (commit d059667). The

@@ -19,15 +19,16 @@ made, are listed below.
 =============== =========================================================== ===========================================
 Check           Failure                                                     Action
 =============== =========================================================== ===========================================
-structure       ``ahb_hresp`` tied to OKAY, ``ahb_htrans[0]`` and the upper  listed under ``[[allow]]`` (commit ec90249)
-                half of ``ahb_hwdata`` unread
-gatesim         latency run from random start states: no beat counted as     the bench counts holds only outside the
-                unstalled, because a result held during the core reset       core reset (commit 647e9f1); the gate-level
-                marked every later beat as stalled                           runs then passed 24 of 24
-slack           setup -42.3 ps at SS, 6 of 42,455 endpoints (coalesce to     open, in ``signoff/pending``
+structure       ``ahb_hresp`` tied to OKAY, ``ahb_htrans[0]`` and the       listed under ``[[allow]]`` (commit ec90249)
+                upper half of ``ahb_hwdata`` unread
+gatesim         latency run from random start states: no beat counted as    the bench counts holds only outside the
+                unstalled, because a result held during the core reset      core reset (commit 647e9f1); the gate-level
+                marked every later beat as stalled                          runs then passed 24 of 24
+slack           setup -42.3 ps at SS, 6 of 42,455 endpoints (coalesce to    open, in ``signoff/pending``
                 dispatch's south record strip), one result output -3.4 ps,
-                and the slices' clock pins 1.4 ps under their minimum period
-electrical      29 pins over the 320 ps slew limit at SS, all on repair      open, in ``signoff/pending``
+                and the slices' clock pins 1.4 ps under their minimum
+                period
+electrical      29 pins over the 320 ps slew limit at SS, all on repair     open, in ``signoff/pending``
                 buffers (worst 408.5 ps)
 =============== =========================================================== ===========================================
 

@@ -3,9 +3,9 @@
 .. Whole sign-off run of the route-2 top
 .. ===========================================================================
 
-===============================================
+================================================
 Run sign-off-top-2: whole run on the route-2 top
-===============================================
+================================================
 
 The sign-off command ran every check on the top of run route-2, rebuilt
 from commit 8563e03 (``signoff run signoff/vfu_top.toml --record``, 89

@@ -3,9 +3,9 @@
 .. Whole sign-off run of the route-4 top
 .. ===========================================================================
 
-===============================================
+================================================
 Run sign-off-top-3: whole run on the route-4 top
-===============================================
+================================================
 
 The sign-off command ran every check on the top of run route-4, built from
 commit 6a19ab4 with the pending list of commit ce5bffb
