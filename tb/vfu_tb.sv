@@ -114,6 +114,11 @@ module vfu_tb;
   localparam int FRONT_CYCLES        = 11;
   localparam int QUEUE_ENTRIES       = 16;
 
+  // Beats that the front end holds once dispatch stops: the skid register,
+  // the input register and stages 2 to 10
+  localparam int FRONT_BEATS         = 11;
+  localparam int FREEZE_EDGES        = 8;
+
   // =========================================================================
   // Bench state
   // =========================================================================
@@ -184,11 +189,22 @@ module vfu_tb;
   int           latency_largest;
   int           latency_beats;
   bit           latency_enforced;
+  int           resident_largest;
+  int           resident_beats;
+  int           allocating_largest;
+  int           allocating_beats;
   bit           measuring;
   longint       window_cycles;
   longint       window_beats;
   longint       window_pixel_beats;
   longint       window_stalls;
+
+  // reorder buffer and hit limit at the ports
+  int           ready_low_edges;
+  int           rob_least_largest;
+  longint       rob_judged_edges;
+  bit           rob_overflow_seen;
+  int           hit_limit_held[16];
 
   // =========================================================================
   // Clocks
@@ -314,14 +330,26 @@ module vfu_tb;
       int latency = int'(head_valid_cycle - record.accepted_cycle);
       bit stalled = stalled_between(record.accepted_cycle, record.accepted_cycle + FRONT_CYCLES + 1) ||
                     result_hold_total != 0 || evict_hold_total != 0;
+      bit allocating = (res_tdata[45] && res_tdata[46]) || (res_tdata[93] && res_tdata[94]);
       record.stalled = stalled;
       if (!stalled && (latency_enforced || test != "latency")) begin
         latency_beats++;
         if (latency > latency_largest)
           latency_largest = latency;
+        if (latency_enforced && allocating) begin
+          allocating_beats++;
+          if (latency > allocating_largest)
+            allocating_largest = latency;
+        end
+        else if (latency_enforced) begin
+          resident_beats++;
+          if (latency > resident_largest)
+            resident_largest = latency;
+        end
         if (latency_enforced && latency > LATENCY_LIMIT)
-          fail($sformatf("beat %0d met no stall at the ports but took %0d cycles (accepted at cycle %0d, result valid at %0d)",
-                         record.number, latency, record.accepted_cycle, head_valid_cycle));
+          fail($sformatf("%s beat %0d met no stall at the ports but took %0d cycles (accepted at cycle %0d, result valid at %0d)",
+                         allocating ? "allocating" : "resident", record.number, latency, record.accepted_cycle,
+                         head_valid_cycle));
       end
     end
     head_valid_cycle = -1;
@@ -352,6 +380,30 @@ module vfu_tb;
       if (policy_watch)
         departed.push_back(coord[29:0]);
       model.evict(evict_words);
+    end
+  endfunction
+
+  // Once pix_tready has been low for FREEZE_EDGES edges, every beat that the
+  // reorder buffer does not yet count was in the front end when the port
+  // stopped, so the buffer holds at least the outstanding beats less
+  // FRONT_BEATS. A beat in the output register has already left the buffer.
+  function automatic void watch_reorder_buffer();
+    int least;
+    if (pix_tready === 1'b1) begin
+      ready_low_edges = 0;
+      return;
+    end
+    ready_low_edges++;
+    if (!rst_n || core_in_reset || ready_low_edges < FREEZE_EDGES)
+      return;
+    least = expected.size() - int'(res_tvalid === 1'b1 && res_tready !== 1'b1) - FRONT_BEATS;
+    rob_judged_edges++;
+    if (least > rob_least_largest)
+      rob_least_largest = least;
+    if (least > vfu_pkg::ROB_DEPTH && !rob_overflow_seen) begin
+      rob_overflow_seen = 1;
+      fail($sformatf("the reorder buffer holds at least %0d beats at cycle %0d, more than its %0d entries (%0d beats outstanding)",
+                     least, cycle, vfu_pkg::ROB_DEPTH, expected.size()));
     end
   endfunction
 
@@ -430,6 +482,7 @@ module vfu_tb;
     observe_pixels();
     observe_results();
     observe_evictions();
+    watch_reorder_buffer();
     drive_source();
     next_result_ready = !result_stop && dice.chance(result_ready_percent);
     next_evict_ready = !evict_stop && dice.chance(evict_ready_percent);
@@ -899,6 +952,52 @@ module vfu_tb;
     $display("latency: %s, largest so far %0d cycles over %0d unstalled beats", name, latency_largest, latency_beats);
   endtask
 
+  // Bricks in sets that latency_brick never uses (its sets of slice s all
+  // have the low bits 5s mod 8), so that every miss finds an invalid way
+  function automatic bit [29:0] allocation_brick(int index, int bz);
+    int slice = index % 8;
+    int lane = slice < 4 ? 0 : 1;
+    int set = 8 * ((index / 8) % 16) + (5 * slice + 4) % 8;
+    return brick_in(slice, lane, set, 750, 750, bz);
+  endfunction
+
+  // Beats whose hits allocate, sent with 15 idle cycles before each one, so
+  // that a slice takes a miss at most every 48 cycles. The allocator is then
+  // idle and no initialization word is pending at any miss, and the beat
+  // meets no stall event. The same beats then run again on resident bricks.
+  task automatic allocation_phase(camera view, int count);
+    bit [319:0] beats[$];
+    int         allocating_before = allocating_beats;
+    int         resident_before = resident_largest;
+
+    // every third beat pairs a new brick with the one allocated a beat earlier
+    for (int i = 0; i < count; i++) begin
+      bit [159:0] second = i % 3 == 2 ? aimed_random(view, allocation_brick(i - 1, 53), 2)
+                                      : aimed_random(view, allocation_brick(i + 3, 54), 4 + i % 4);
+      beats.push_back({second, aimed_random(view, allocation_brick(i, 53), i % 8)});
+    end
+
+    latency_enforced = 1;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1)
+        resident_largest = 0;
+      foreach (beats[i])
+        queue_beat(beats[i], 1'b0, 1'b0, 1'b0, 2'd0, 4'd15);
+      await_results();
+      repeat (64)
+        @(posedge clk);
+    end
+    latency_enforced = 0;
+
+    $display("latency: allocating beats, largest %0d cycles over %0d, the same beats resident %0d cycles",
+             allocating_largest, allocating_beats - allocating_before, resident_largest);
+    if (resident_before > resident_largest)
+      resident_largest = resident_before;
+    if (allocating_beats - allocating_before < count)
+      fail($sformatf("only %0d of %0d beats that allocate met no stall and showed a new brick",
+                     allocating_beats - allocating_before, count));
+  endtask
+
   function automatic int queue_of(bit [32:0] key);
     bit [29:0] brick = brick_of(key);
     return vfu_pkg::LANES * slice_of(brick) + (vfu_pkg::LANES == 2 ? lane_of(brick) : 0);
@@ -1026,8 +1125,15 @@ module vfu_tb;
       latency_phase(beats, 0, "hit behind samples after an idle cycle", pauses);
     end
 
+    configure(carve_value(0, 0, 8), CLAMP_DEFAULT);
+    queue_header(view, 3);
+    await_results();
+    allocation_phase(view, 48);
+
     if (latency_beats < 100)
       fail($sformatf("only %0d beats met no stall, too few to judge the latency", latency_beats));
+    $display("latency: resident beats at most %0d cycles over %0d, allocating beats at most %0d cycles over %0d",
+             resident_largest, resident_beats, allocating_largest, allocating_beats);
     $display("FIGURE latency_cycles %0d", latency_largest);
     finish_traffic();
   endtask
@@ -1258,6 +1364,107 @@ module vfu_tb;
     bank_bursts(view);
   endtask
 
+  // =========================================================================
+  // Hit limit
+  // =========================================================================
+
+  // Hit updates of the beats still owed a result that go to one lane queue
+  function automatic int hits_owed(int queue);
+    int count = 0;
+    foreach (expected[i])
+      for (int p = 0; p < 2; p++)
+        if (expected[i].hit[p] != null && queue_of(expected[i].key[p]) == queue &&
+            !(p == 1 && expected[i].hit[0] == expected[i].hit[1]))
+          count++;
+    return count;
+  endfunction
+
+  // A set-conflict miss whose victim meets a full eviction path stops its
+  // lane while evict_ready is held low. Dispatch must then send the lane no
+  // more than HIT_LIMIT hits in all, so a gapless stream of one-hit beats
+  // stops at the pixel port after exactly HIT_LIMIT hits, less those already
+  // owed, plus the FRONT_BEATS beats that fill the front end. Needs carve
+  // samples off and an empty map.
+  task automatic hit_limit_episode(camera view, int slice, string run);
+    int        queue = vfu_pkg::LANES * slice;
+    bit [29:0] hits[4];
+    int        tries = 0;
+    int        owed;
+    int        first;
+    int        accepted;
+    int        allowed;
+    int        waited;
+    int        gap = source_gap;
+
+    source_gap = 0;
+    for (int w = 0; w < 4; w++)
+      hits[w] = brick_in(slice, 0, 100, 750, 750, 50 + w);
+    queue_pixels(aimed_random(view, hits[0], 0), aimed_random(view, hits[1], 0));
+    queue_pixels(aimed_random(view, hits[2], 0), aimed_random(view, hits[3], 0));
+    for (int set = 101; set < 107; set++)
+      for (int w = 0; w < 4; w += 2)
+        queue_pixels(aimed_random(view, brick_in(slice, 0, set, 750, 750, 50 + w), 1),
+                     aimed_random(view, brick_in(slice, 0, set, 750, 750, 51 + w), 1));
+    await_results();
+
+    // each miss into a full set sends a victim into the held path
+    evict_stop = 1;
+    do begin
+      queue_pixels(aimed_random(view, brick_in(slice, 0, 101 + tries, 750, 750, 54), 2), no_return());
+      tries++;
+      waited = 0;
+      while ((expected.size() != 0 || source_queue.size() != 0 || offering) && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (expected.size() == 0 && tries < 6);
+    if (expected.size() == 0) begin
+      fail($sformatf("%s: lane queue %0d never stopped on a set-conflict eviction with evict_ready low", run, queue));
+      evict_stop = 0;
+      source_gap = gap;
+      return;
+    end
+
+    owed = hits_owed(queue);
+    first = model.beats;
+    for (int beat = 0; beat < 3 * vfu_pkg::HIT_LIMIT; beat++)
+      queue_pixels(aimed_random(view, hits[beat % 4], beat % 8), no_return());
+    waited = 0;
+    while (ready_low_edges < 64 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    accepted = model.beats - first;
+    allowed = vfu_pkg::HIT_LIMIT - owed + FRONT_BEATS;
+    if (accepted > allowed)
+      fail($sformatf("%s: lane queue %0d, stopped on an eviction with %0d hits owed, took %0d one-hit beats, %0d more than the limit of %0d hits allows",
+                     run, queue, owed, accepted, accepted - allowed, vfu_pkg::HIT_LIMIT));
+    else if (accepted < allowed)
+      fail($sformatf("%s: lane queue %0d, stopped on an eviction with %0d hits owed, took only %0d one-hit beats before the pixel port stopped, %0d expected at the hit limit",
+                     run, queue, owed, accepted, allowed));
+    else
+      hit_limit_held[queue]++;
+    $display("%s: lane queue %0d took %0d one-hit beats behind a set-conflict eviction (%0d hits owed, %0d misses to stop it)",
+             run, queue, accepted, owed, tries);
+
+    evict_stop = 0;
+    await_results();
+    source_gap = gap;
+  endtask
+
+  // Lane queues held at their hit limit in this run, at least one
+  function automatic void report_hit_limit(string run);
+    string text = "";
+    int    total = 0;
+    for (int q = 0; q < vfu_pkg::SLICES * vfu_pkg::LANES; q++) begin
+      text = {text, $sformatf(" %0d", hit_limit_held[q])};
+      total += hit_limit_held[q];
+    end
+    $display("%s: lane queues 0 to %0d held at the hit limit:%s", run, vfu_pkg::SLICES * vfu_pkg::LANES - 1, text);
+    if (total == 0)
+      fail($sformatf("%s: no lane queue was seen held at its limit of %0d hits", run, vfu_pkg::HIT_LIMIT));
+  endfunction
+
   task automatic run_table();
     camera view = directed_view(1600.0, 1488.0, 36.0);
     bit [29:0] first;
@@ -1361,6 +1568,12 @@ module vfu_tb;
     for (int index = 0; index < 16; index++)
       queue_pixels(aimed_random(view, crowd[index], index % 8), aimed_random(view, crowd[index + 100], 7 - index % 8));
     finish_traffic();
+
+    $display("table: hits behind a set-conflict eviction in every slice");
+    for (int slice = 0; slice < vfu_pkg::SLICES; slice++)
+      hit_limit_episode(view, slice, "table");
+    finish_traffic();
+    report_hit_limit("table");
   endtask
 
   // =========================================================================
@@ -1819,6 +2032,20 @@ module vfu_tb;
       end
     join
     await_results(60000);
+
+    // Beats without updates are complete at allocation, so with results
+    // stopped the buffer fills at one beat a cycle, its fastest.
+    $display("backpressure: reorder buffer filled with results stopped");
+    result_ready_percent = 100;
+    evict_ready_percent = 100;
+    result_stop = 1;
+    queue_idle(64);
+    for (int waited = 0; ready_low_edges < 64 && waited < 4000; waited++)
+      @(posedge clk);
+    $display("backpressure: %0d beats outstanding with results stopped, so the reorder buffer holds at least %0d",
+             expected.size(), expected.size() - 1 - FRONT_BEATS);
+    result_stop = 0;
+    await_results();
     finish_traffic();
   endtask
 
@@ -2374,6 +2601,16 @@ module vfu_tb;
     end
     await_results(60000);
     finish_traffic();
+
+    $display("random: hits behind a set-conflict eviction");
+    begin
+      camera aim_view = directed_view(1600.0, 1488.0, 36.0);
+      configure(carve_value(0, 0, 8), CLAMP_DEFAULT);
+      queue_header(aim_view, frame);
+      hit_limit_episode(aim_view, dice.below(vfu_pkg::SLICES), "random");
+    end
+    finish_traffic();
+    report_hit_limit("random");
   endtask
 
   // =========================================================================
@@ -2394,6 +2631,11 @@ module vfu_tb;
       conclude();
 
   function automatic void conclude();
+    if (rob_judged_edges == 0)
+      $display("reorder buffer: the pixel port never stopped for %0d cycles, so no occupancy was bounded", FREEZE_EDGES);
+    else
+      $display("reorder buffer: at least %0d beats held at most, read over %0d stopped cycles", rob_least_largest,
+               rob_judged_edges);
     if (model.errors == 0)
       $display("BENCH PASS");
     else
@@ -2433,6 +2675,16 @@ module vfu_tb;
     latency_largest = 0;
     latency_beats = 0;
     latency_enforced = 0;
+    resident_largest = 0;
+    resident_beats = 0;
+    allocating_largest = 0;
+    allocating_beats = 0;
+    ready_low_edges = 0;
+    rob_least_largest = 0;
+    rob_judged_edges = 0;
+    rob_overflow_seen = 0;
+    foreach (hit_limit_held[i])
+      hit_limit_held[i] = 0;
     measuring = 0;
     window_cycles = 0;
     window_beats = 0;
