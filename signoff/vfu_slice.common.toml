@@ -3,9 +3,11 @@
 # Slice sign-off settings of both revisions
 # ---------------------------------------------------------------------------
 
-# The slice is tested in all eight places of the top, and the longest
-# gate-level runs took over the default 20 minutes on a loaded machine
-patience = 2
+# The slice is tested in all eight places of the top. Its longest
+# gate-level runs (workload and table) took 33 minutes on the synthesized
+# netlist and over 40 on the routed one, each on a core of its own, so the
+# command's time limits are four times its default 20 minutes
+patience = 4
 
 # ===========================================================================
 # Modes
