@@ -652,6 +652,29 @@ order. The pins of the slice keep their order on its west and east edges.
 Their band shrinks with the slice (4.0 to 96.03 um), and an M6 pin that
 comes within one M6 pitch of a supply strap moves to M4.
 
+The RTL, the constraints and the flow's scripts are shared by both
+revisions, so that the flow rebuilds revision A's layout unchanged. The
+settings that differ by revision are listed below.
+
+========================== ==================== ==================== ==============================
+Setting                    Revision A           Revision B           Reason
+========================== ==================== ==================== ==============================
+Slice die height           198.450 um           186.030 um           the strip of the late change
+Top die height             409.860 um           385.020 um           two slice rows and a channel
+Netlist                    synthesis            revision A's after   frozen netlist, same chains
+                                                scan stitching
+Top core chain order       from placement       revision A's         same scan chains
+Top placement start        none                 revision A's first   its own placement overflowed
+                                                placement, scaled    global routing (run revb-1)
+Record strips of the top   8.0 um               9.5 um               record pins 12% closer, same
+                                                                     register density (run revb-1)
+========================== ==================== ==================== ==============================
+
+Each revision's sign-off configuration holds a goal on its die area
+(38,858 um2 and 369,568 um2 in revision A, 36,426 um2 and 347,170 um2 in
+revision B, slice and top), and the project's floorplan check holds the
+slice's placed utilization to 60% in revision A and 65% in revision B.
+
 11. Workload
 ============
 

@@ -22,3 +22,12 @@ gds   = "build/revb/vfu_slice/vfu_slice.gds"
 start  = "build/vfu_slice/9_final.def"
 keep   = ["ports", "logic", "pin_order"]
 reason = "revision B re-places and re-routes the frozen netlist with buffering and sizing only"
+
+# ===========================================================================
+# Goals
+# ===========================================================================
+
+# Revision B's outline, 195.804 x 186.030 um
+[[goal]]
+figure = "die_area_um2"
+max    = 36426

@@ -41,3 +41,12 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 start  = "build/vfu_top/9_final.def"
 keep   = ["ports", "logic", "pin_order"]
 reason = "revision B re-places and re-routes the frozen netlist with buffering and sizing only"
+
+# ===========================================================================
+# Goals
+# ===========================================================================
+
+# Revision B's outline, 901.692 x 385.020 um
+[[goal]]
+figure = "die_area_um2"
+max    = 347170
