@@ -247,11 +247,46 @@ global_route -end_incremental -congestion_report_file $results/$eco_output.conge
 # Detailed routing of the changed nets
 # ===========================================================================
 
-detailed_route \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer \
-  -output_drc $results/$eco_output.drc.rpt \
-  -verbose 1
+# The changed nets normally route clean in a few passes. Where the router
+# is still left with violations after twelve, it stops, and the nets of
+# those violations lose their wires and are routed again from the start,
+# which clears a crowded spot far sooner than more passes do (revision B's
+# top spent 48 minutes in passes on six shorts beside u_slice0).
+proc route_changed_nets {} {
+  global bottom_layer top_layer results eco_output
+  detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -output_drc $results/$eco_output.drc.rpt \
+    -droute_end_iter 12 \
+    -verbose 1
+}
+
+proc violation_nets {} {
+  global results eco_output
+  set report [open $results/$eco_output.drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+  close $report
+  return [lmap name $names { string range $name 4 end }]
+}
+
+route_changed_nets
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set names [violation_nets]
+  if {![llength $names]} {
+    break
+  }
+  puts "Routing again from the start, attempt $attempt: [join $names { }]"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $results/$eco_output.congestion.rpt
+  route_changed_nets
+}
 
 check_routing $eco_output
 

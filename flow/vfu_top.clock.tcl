@@ -213,15 +213,18 @@ proc pad_pin {iterm name} {
 }
 
 # Early taps get buffers in front of their tap buffer, one at a time, until
-# their registers stand within a buffer's delay of the latest tap.
+# their registers stand within a buffer's delay of the latest tap. A pad
+# adds about 24 ps at SS, so a tap nearer the latest than that would pass
+# it, and the taps would then climb in turn.
 set pad [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set pad_delay 24.0
 for {set round 0} {$round < 12} {incr round} {
   set arrivals [lmap tap $taps { mean [tap_arrivals $tap] }]
   set latest [tcl::mathfunc::max {*}$arrivals]
   puts "clock taps: [lmap tap $taps arrival $arrivals { format {%s %.1f} [$tap getName] $arrival }]"
   set padded 0
   foreach tap $taps arrival $arrivals {
-    if {$latest - $arrival < 12.0} continue
+    if {$latest - $arrival < $pad_delay} continue
     set driver [[$tap getFirstOutput] getInst]
     pad_pin [$driver findITerm A] "[$driver getName]_pad$round"
     incr padded

@@ -62,6 +62,8 @@ flat-3    both         route      +0.3             see record         +1.0   n/a
 timer-1   vfu_slice    sign-off   -4.1 / +17.0     n/a                +17.7  n/a      n/a   n/a              route-2 slice, flow's timer against sign-off's on scan_out[2]
 skew-1    both         clock      n/a              n/a                n/a    n/a      n/a   n/a              grid-1 and revb-1 layouts, clock arrival check
 sign-off  vfu_slice    sign-off   see record       n/a                see r. n/a      0     see record       commit 5869026, whole, gatesim timed out
+revb-2    vfu_top      route      -83.4            -5,364             +2.6   3 edges  0     see record       revision B, taps unpadded
+revb-2    vfu_top      repair     +8.0             0                  +5.6   n/a      0     see record       revision B, three rounds
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,
@@ -72,4 +74,4 @@ The records of these runs are in this folder: ``synth_1.rst``,
 ``route_3.rst``, ``mutants_slice_2.rst``, ``signoff_top_2.rst``,
 ``route_4_top.rst``, ``checks_2.rst``, ``signoff_top_3.rst``,
 ``mutants_slice_3.rst``, ``signoff_slice_3.rst``, ``signoff_slice_4.rst``,
-``revb_1.rst``, ``grid_1.rst``, ``flat_3.rst``, ``timer_1.rst``, ``skew_1.rst`` and ``signoff_slice_5.rst``.
+``revb_1.rst``, ``grid_1.rst``, ``flat_3.rst``, ``timer_1.rst``, ``skew_1.rst``, ``signoff_slice_5.rst`` and ``revb_2.rst``.
