@@ -79,3 +79,44 @@ Cells changed by the repair      see revb-1           430, 47 and 3
 The worst setup endpoints after the repair lie in the front end
 (``u_front.g_pixel[1].u_lift.g_axis[0].partial_q[20]``, +8.0 ps). The
 pins of both revisions still match (``make compare-pins``).
+
+4. Clock arrival
+================
+
+``make REVISION=b clock-skew`` passed in every session on this layout
+(12 sessions, 589 s). The top's figures in the functional mode are listed
+below, midway between early and late arrival. The shift mode gave the
+same figures.
+
+=================================== ================================= =================================
+Group (judged)                      SS: mean, skew, worst from mean   FF: mean, skew, worst from mean
+=================================== ================================= =================================
+Port registers of the top           557.0, 25.6, 14.1 ps              382.1, 28.0, 15.3 ps
+Slice clock pins                    349.1, 24.4, 14.8 ps              240.8, 31.1, 20.1 ps
+Port registers of both levels       556.5, 45.6, 24.5 ps              379.5, 51.6, 30.1 ps
+=================================== ================================= =================================
+
+The top's port registers are now clocked 77 ps earlier than on the
+layout of run revb-1 (634.5 ps at SS in run skew-1), and 21 ps earlier
+than revision A's (577.9 ps).
+
+5. Project checks
+=================
+
+The project's checks of ``make signoff`` for revision B ran on this
+layout, one at a time on two threads, and all passed.
+
+================ ========================================================== ======
+Check            Result                                                     Time
+================ ========================================================== ======
+Clock arrival    every judged group within 34 ps (section 4)                589 s
+Hand-off views   built and read back, models timed against the budgets      230 s
+Equivalence      both levels' final netlists proved equal to the RTL        394 s
+Flat timing      func SS +6.3 / +15.6 ps, func FF +129.4 / +5.2 ps,         279 s
+                 shift SS +155.3 / +15.6 ps, shift FF +424.0 / +5.2 ps
+                 (setup / hold)
+Scan shift       40 chains, 128,994 flops shifted as traced                 53 s
+================ ========================================================== ======
+
+The equivalence of revision B's netlists to the RTL, with revision A's
+proved in the same way, shows the two revisions' logic equal.
