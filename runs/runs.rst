@@ -64,6 +64,7 @@ skew-1    both         clock      n/a              n/a                n/a    n/a
 sign-off  vfu_slice    sign-off   see record       n/a                see r. n/a      0     see record       commit 5869026, whole, gatesim timed out
 revb-2    vfu_top      route      -83.4            -5,364             +2.6   3 edges  0     see record       revision B, taps unpadded
 revb-2    vfu_top      repair     +8.0             0                  +5.6   n/a      0     see record       revision B, three rounds
+sign-off  vfu_slice    sign-off   +5.4             n/a                +8.3   n/a      0     10,449           commit 8eaaa3a, whole run, SIGNOFF PASS
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,
@@ -74,4 +75,4 @@ The records of these runs are in this folder: ``synth_1.rst``,
 ``route_3.rst``, ``mutants_slice_2.rst``, ``signoff_top_2.rst``,
 ``route_4_top.rst``, ``checks_2.rst``, ``signoff_top_3.rst``,
 ``mutants_slice_3.rst``, ``signoff_slice_3.rst``, ``signoff_slice_4.rst``,
-``revb_1.rst``, ``grid_1.rst``, ``flat_3.rst``, ``timer_1.rst``, ``skew_1.rst``, ``signoff_slice_5.rst`` and ``revb_2.rst``.
+``revb_1.rst``, ``grid_1.rst``, ``flat_3.rst``, ``timer_1.rst``, ``skew_1.rst``, ``signoff_slice_5.rst``, ``revb_2.rst`` and ``signoff_slice_6.rst``.

@@ -2,7 +2,7 @@ name,figure,value
 vfu_slice,bench_allocation_rate,0.0821
 vfu_slice,bench_cycles,72314
 vfu_slice,bench_evicted_bricks,3781
-vfu_slice,bench_latency_cycles,26
+vfu_slice,bench_latency_cycles,27
 vfu_slice,bench_pixels_per_lane_cycle,0.8266
 vfu_slice,bench_split_rate,0.2961
 vfu_slice,bench_stall_share,0.5865
