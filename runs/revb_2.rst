@@ -120,3 +120,26 @@ Scan shift       40 chains, 128,994 flops shifted as traced                 53 s
 
 The equivalence of revision B's netlists to the RTL, with revision A's
 proved in the same way, shows the two revisions' logic equal.
+
+6. Sign-off timing
+==================
+
+``signoff run signoff/vfu_top_revb.toml --only slack,electrical,clocks``
+timed this layout with revision B's slice views. The slack and electrical
+checks passed, with the worst slacks below read from its timing reports.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 4489 s
+   PASS  slack        42 of 42 items passed, 4492 s
+
+========= ======================= =======================
+Mode      Setup at SS             Hold at FF
+========= ======================= =======================
+func      +6.2 ps                 +5.5 ps
+shift     +162.2 ps               +5.5 ps
+========= ======================= =======================
+
+The sign-off figures of run revb-1 were not read for its top, whose flow
+timer read -10.6 ps. No whole sign-off run of revision B was made, so its
+DRC, LVS, gate-level runs, IR drop, frozen and levels checks have not run.
