@@ -24,9 +24,10 @@ off, and the items still open are listed in section 9.
 The views of a revision are written by ``make handoff REVISION=a`` or
 ``make handoff REVISION=b`` into ``build/handoff/a/vfu_top`` or
 ``build/handoff/b/vfu_top``. They are taken from the final layout where the
-flow left it, which is the layout of run grid-1 for revision A and that of
-run revb-1 for revision B. A missing layout stops the target rather than
-starting a layout run. The files are listed below.
+flow left it. For revision A that is the top of run grid-1, and for
+revision B the top of run revb-2, which holds the slice of run revb-1. A
+missing layout stops the target rather than starting a layout run. The
+files are listed below.
 
 ======================== ================================================ ===================
 File                     Content                                          Read by
@@ -87,7 +88,9 @@ the parasitics of each corner in the functional mode and at FF in the shift
 mode, and each timing model inside a wrapper with the top's ports, clocked
 from the budget reference. ``make handoff-check-bad`` gives it a folder
 whose fast model is cut short and one without the typical parasitics, and
-must fail on both. The readback's results are not yet kept in a run record.
+must fail on both. Revision B's folder was built and read back on the
+revb-2 layout, and every view passed (run revb-2). The readback of revision
+A's folder is not yet kept in a run record.
 
 2. Outline and pins
 ===================
@@ -96,15 +99,16 @@ must fail on both. The readback's results are not yet kept in a run record.
 -----------
 
 The outlines of the two revisions are listed below, with the run that made
-each layout. Revision B keeps the width and the south edge and lowers the
-north edge by 24.84 um. Both outlines are derived in the specification,
-sections 10.1 and 10.6.
+the top's layout. The slice is that of run route-2 in revision A and that
+of run revb-1 in revision B. Revision B keeps the width and the south edge
+and lowers the north edge by 24.84 um. Both outlines are derived in the
+specification, sections 10.1 and 10.6.
 
 ========== ====================== ================ ==========
 Revision   Die                    Area             Layout
 ========== ====================== ================ ==========
 A          901.692 x 409.860 um   369,567 um2      grid-1
-B          901.692 x 385.020 um   347,169 um2      revb-1
+B          901.692 x 385.020 um   347,169 um2      revb-2
 ========== ====================== ================ ==========
 
 2.2 Signal pins
@@ -129,8 +133,9 @@ The two pin lists were compared name by name. The 596 pins of the west,
 east and south edges keep their layer and coordinates exactly in revision
 B. The 131 north pins keep their layer, their x coordinates and their
 order, and move down with the edge by 24.84 um, from y = 409.610 um to
-y = 384.770 um. Run revb-1 found the same with ``make compare-pins`` on the
-two final DEFs.
+y = 384.770 um. Runs revb-1 and revb-2 found the same with
+``make compare-pins`` on the final DEFs, and the pin list in revision B's
+folder, rebuilt on the revb-2 layout, shows the same.
 
 2.3 Layers and supply
 ---------------------
@@ -210,8 +215,8 @@ Revision Clock    Layout   Reference clock pin
 ======== ======== ======== =========================================================================
 A        ``clk``  grid-1   ``u_front.g_pixel[0].u_lift.u_ray.g_axis[1].partial_q[100]$_DFFE_PP_/CLK``
 A        ``hclk`` grid-1   ``u_regfile.data_word[0]$_DFFE_PP_/CLK``
-B        ``clk``  revb-1   ``u_front.g_pixel[1].u_lift.g_axis[1].partial_q[60]$_DFFE_PP_/CLK``
-B        ``hclk`` revb-1   ``u_regfile.free_step[4]$_DFFE_PP_/CLK``
+B        ``clk``  revb-2   ``u_front.u_coalesce.merged_q[451]$_DFFE_PP_/CLK``
+B        ``hclk`` revb-2   ``u_regfile.clamp_high[4]$_DFFE_PP_/CLK``
 ======== ======== ======== =========================================================================
 
 The SoC's clock tree should therefore treat the ``clk`` and ``hclk`` pins
@@ -231,8 +236,9 @@ drive each input at least as strongly, and load each output no more. Every
 port has its own buffer at the boundary.
 
 With these budgets revision A's top meets setup by 2.6 ps and hold by
-1.4 ps at sign-off in both modes (run grid-1). Revision B's top misses
-setup by 10.6 ps from ``res_tready`` into the result merge (run revb-1).
+1.4 ps at sign-off in both modes (run grid-1). Revision B's top meets setup
+by 6.2 ps at SS and hold by 5.5 ps at FF at sign-off (run revb-2, sign-off
+timing only), where the electrical limits pass as well.
 
 4. Clocks
 =========
@@ -240,7 +246,8 @@ setup by 10.6 ps from ``res_tready`` into the result merge (run revb-1).
 The two clocks are asynchronous, and every crossing between them lies
 inside the block. Their pins are listed below. The capacitance and the
 largest input transition that the model accepts are read from revision A's
-slow timing model (grid-1 layout). Revision B's ``hclk`` pin has 7.12 fF.
+slow timing model (grid-1 layout). Revision B's ``hclk`` pin has 6.88 fF
+in its slow model (revb-2 layout).
 
 ========== ================================ ===== ========= ======= ============== ========== ==========
 Pin        Place                            Layer Function  Shift   Uncertainty,   Pin cap.   Largest
@@ -267,7 +274,7 @@ run skew-1) are listed below, midway between early and late arrival at
 the pin, in the functional mode. The shift mode gives the same figures.
 Each slice's own registers follow its clock pin by its insertion delay,
 about 219 ps at SS and 145 ps at FF. Revision B's figures are those of its
-run revb-1 layout.
+revb-2 layout, where the group of both levels is judged as well.
 
 ============================================ ======== =================== =================== ========
 Group                                        Revision SS, mean and skew   FF, mean and skew   Run
@@ -275,8 +282,9 @@ Group                                        Revision SS, mean and skew   FF, me
 Port registers of the top                    A        577.9 ps, 20.4 ps   390.1 ps, 24.1 ps   skew-1
 Slice clock pins                             A        350.7 ps, 33.4 ps   242.1 ps, 25.7 ps   skew-1
 Port registers of the slices                 A        569.4 ps, 56.0 ps   387.5 ps, 45.1 ps   skew-1
-Port registers of the top                    B        634.5 ps, 42.7 ps   433.4 ps, 43.0 ps   skew-1
-Slice clock pins                             B        416.6 ps, 33.5 ps   284.2 ps, 36.4 ps   skew-1
+Port registers of the top                    B        557.0 ps, 25.6 ps   382.1 ps, 28.0 ps   revb-2
+Slice clock pins                             B        349.1 ps, 24.4 ps   240.8 ps, 31.1 ps   revb-2
+Port registers of both levels                B        556.5 ps, 45.6 ps   379.5 ps, 51.6 ps   revb-2
 ``clk`` at the budget reference register     A        578.6 ps            390.2 ps            flat-3
 ``hclk`` at the budget reference register    A        88.0 ps             53.4 ps             flat-3
 ============================================ ======== =================== =================== ========
@@ -356,15 +364,18 @@ Bits         Clock     Chain
 The project's scan check shifted through all 40 chains, 128,994 flops, on
 the routed netlists of run route-1 (run checks-1). It has no record on the
 grid-1 layout. Revision B keeps revision A's chains and their order (run
-revb-1). In the shift mode the top met setup by 166.5 ps at SS at sign-off
-(run sign-off-top-3), and flat timing met setup by 149.9 ps at SS and hold
-by 1.0 ps at FF (run flat-3).
+revb-1), and the same check shifted through all 40 chains on its revb-2
+layout (run revb-2). In the shift mode the top met setup by 166.5 ps at SS
+at sign-off (run sign-off-top-3), and flat timing met setup by 149.9 ps at
+SS and hold by 1.0 ps at FF (run flat-3). Revision B's flat timing in the
+shift mode met setup by 155.3 ps at SS and hold by 5.2 ps at FF (run
+revb-2).
 
 7. Power
 ========
 
 Each slice draws 93.6 mW on the workload, macros included (run
-sign-off-slice-3 on the route-2 slice), against the plan's estimate of 50
+sign-off-slice-6 on the route-2 slice), against the plan's estimate of 50
 to 65 mW. The sign-off command reads power at TT (run sign-off-slice-1).
 The top's sign-off draws that load for each slice at the middle of the
 slice's M6 supply straps when it reads the static drop (runs sign-off-top-3
@@ -373,38 +384,43 @@ delays, and the macros' share from the fixed loads of 2.5 mW a payload bank
 and 1.2 mW a table macro that the slice's sign-off adds, so every figure in
 the table below is an estimate.
 
-=============================================== ================ ================================
-Figure                                          Power            Run
-=============================================== ================ ================================
-Slice, on the workload                          93.6 mW          sign-off-slice-3
-Top's own cells, slices not counted             35.2 mW          sign-off-top-2 (route-2 layout)
-Whole block, revision A                         783.6 mW         sign-off-top-3 (route-4 layout)
-Whole block, revision A, grid-1 layout          FIGURE-PENDING   not read
-Whole block, revision B                         not measured     none
-=============================================== ================ ================================
+=============================================== ================== ================================
+Figure                                          Power              Run
+=============================================== ================== ================================
+Slice, on the workload                          93.6 mW            sign-off-slice-6
+Top's own cells, slices not counted             35.2 mW            sign-off-top-2 (route-2 layout)
+Whole block, revision A                         783.6 mW           sign-off-top-3 (route-4 layout)
+Whole block, revision A, grid-1 layout          TOP-WHOLE-PENDING  sign-off-top-4, in progress
+Whole block, revision B                         not measured       none
+=============================================== ================== ================================
 
 Run grid-1 rebuilt the top from its power grid stage with the same
-placement, and its sign-off ran only the slack, electrical and IR checks,
-so the block's power on the final layout has not been read.
+placement, and its sign-off ran only the slack, electrical and IR checks.
+The block's power on the final layout will be read by the top's whole run
+sign-off-top-4, which is in progress.
 
 The static IR-drop limit is 3% of the supply on each rail, shared equally
 between the two levels, 1.5% inside a slice and 1.5% at the top, because
 the drops of the two levels add (the specification, section 10.5). The
-measured drops are listed below.
+measured drops are listed below. The sum counts the top's drop of run
+grid-1, which read the slack, electrical and IR checks only. The top's
+whole run on the same layout reads the drop again.
 
-============ ======== ================= ================= ==================
-Level        Share    VDD               VSS               Run
-============ ======== ================= ================= ==================
-Slice        1.5%     0.73%             0.73%             sign-off-slice-3
-Top          1.5%     1.00% (7.03 mV)   1.06% (7.41 mV)   grid-1
-Sum          3%       1.73%             1.79%
-============ ======== ================= ================= ==================
+===================== ======== ================== ================== ============================
+Level                 Share    VDD                VSS                Run
+===================== ======== ================== ================== ============================
+Slice                 1.5%     0.72%              0.73%              sign-off-slice-6
+Top                   1.5%     1.00% (7.03 mV)    1.06% (7.41 mV)    grid-1
+Top, whole run        1.5%     TOP-WHOLE-PENDING  TOP-WHOLE-PENDING  sign-off-top-4, in progress
+Sum                   3%       1.72%              1.79%
+===================== ======== ================== ================== ============================
 
 Before run grid-1 aligned the M7 pairs with the slices' centre lines, the
 top's drop was 2.06% on VDD and 2.11% on VSS (run sign-off-top-3). The
 top's drop is set by the via array and the short M6 stub at each slice's
 centre, about 3 mA each. Revision B's drop has not been read at either
-level (run revb-1).
+level, because neither level of revision B has had a whole run (runs revb-1
+and revb-2).
 
 8. Throughput
 =============
@@ -437,9 +453,11 @@ events, and its latency is not bounded by a test (section 9).
 
 The items of the pending list of sign-off and of the open list in the
 Barcoo-VFU overview (section Status) are listed below, with the figure and
-the run behind each. The first two stand in the pending list. Two items of
-the overview have moved since it was written, the top's IR drop and flat
-hold, and their rows give the present state.
+the run behind each. Only the first stands in the pending list. Four items
+of the overview have moved since it was written (the levels check, the
+top's IR drop, flat hold and revision B), and their rows give the present
+state. The figures that the top's whole run sign-off-top-4, now in
+progress, will give are marked TOP-WHOLE-PENDING.
 
 .. list-table::
    :header-rows: 1
@@ -448,13 +466,6 @@ hold, and their rows give the present state.
    * - Item
      - Figure
      - Run
-   * - Levels check of the top
-     - Needs a passing whole run of the slice on its GDS. The slice's two
-       whole runs on the landed testbench lost the gate-level runs
-       ``workload`` and ``table`` to the 20-minute limit on a loaded
-       machine. The limits are now doubled, and the run has not been made
-       again.
-     - sign-off-slice-4
    * - Routed slack of the slice in the flow's own timer
      - Setup -4.1 ps at SS on ``scan_out[2]`` and ``credit_out[6]``, hold
        +0.9 ps at FF, where sign-off's timing of the same layout passes at
@@ -463,21 +474,29 @@ hold, and their rows give the present state.
        register's arrival differently. A flow change that brings the ports
        within 1.8 ps of sign-off is proposed and not applied.
      - route-2, timer-1
-   * - No whole sign-off run of the top on the grid-1 layout
-     - DRC, LVS, gate-level simulation and the levels check were not read
-       on it. DRC and LVS were clean on the layout before.
-     - grid-1, sign-off-top-3
+   * - Levels check of the top
+     - The slice's whole run on its GDS now passes every check, the
+       gate-level runs 24 of 24 with an 80-minute limit a run, so the item
+       has left the pending list. The check itself is read in the top's
+       whole run (TOP-WHOLE-PENDING).
+     - sign-off-slice-6, sign-off-top-4
+   * - Whole sign-off run of the top on the grid-1 layout
+     - Run sign-off-top-4 is in progress. Its DRC is TOP-WHOLE-PENDING, its
+       LVS TOP-WHOLE-PENDING and its gate-level simulation
+       TOP-WHOLE-PENDING. DRC and LVS were clean on the layout before.
+     - sign-off-top-3, sign-off-top-4
    * - Static IR drop of the top
-     - 1.00% on VDD and 1.06% on VSS, within the top's 1.5% share. The
-       overview still measures it against the former 1% share, and row R18
-       of the design review waits for a reading in a whole run on the final
-       layout.
-     - grid-1
+     - 1.00% on VDD and 1.06% on VSS, within the top's 1.5% share, and the
+       item has left the pending list. The overview still measures it
+       against the former 1% share. Row R18 of the design review waits for
+       the reading of a whole run on the final layout (TOP-WHOLE-PENDING).
+     - grid-1, sign-off-top-4
    * - Flat hold at FF, functional mode
-     - Listed at -13.0 ps on ``res_tready``. Counted from the top's own
-       reference register, flat hold is now +1.0 ps and every session
-       passes.
-     - grid-1, flat-3
+     - The overview lists a miss of 13.0 ps on ``res_tready``, which is
+       fixed. Counted from the top's own reference register, flat hold is
+       +1.0 ps and every session passes. Revision B's flat timing passes
+       too, with hold +5.2 ps at FF.
+     - flat-3, revb-2
    * - CPU time of the testbench
      - The twelve runs took 34.6 s, and 74 s on a loaded machine, against
        the 40 s budget.
@@ -488,16 +507,17 @@ hold, and their rows give the present state.
        (the design review, row R25).
      - sign-off-top-3
    * - Revision B
-     - The top misses setup by 10.6 ps after its routed repair, in the
-       result merge behind ``res_tready``. Neither level has had a whole
-       sign-off run, so its frozen-netlist check, DRC, LVS and IR drop have
-       not run.
-     - revb-1
+     - The top meets setup by 6.2 ps at SS and hold by 5.5 ps at FF at
+       sign-off, and the electrical limits pass. The project's clock
+       arrival, equivalence, flat timing, scan shift and hand-off checks
+       pass on the same layout. Neither level has had a whole sign-off
+       run, so its frozen-netlist check, DRC, LVS and IR drop have not run.
+     - revb-2, sign-off timing only
    * - Revision B in continuous integration
      - Continuous integration builds revision A only. Revision B is built
        with ``make REVISION=b`` after revision A.
      - none
 
-The figures still to be measured for this datasheet are the clock insertion
-delay and balance of both revisions (section 4, run skew-1) and the power
-of the block on its final layout (section 7).
+The figures still to be measured for this datasheet are those of the top's
+whole run on the grid-1 layout (sections 7 and 9) and revision B's power
+and IR drop, which need a whole run of both of its levels.
