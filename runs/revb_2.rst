@@ -125,13 +125,15 @@ proved in the same way, shows the two revisions' logic equal.
 ==================
 
 ``signoff run signoff/vfu_top_revb.toml --only slack,electrical,clocks``
-timed this layout with revision B's slice views. The slack and electrical
-checks passed, with the worst slacks below read from its timing reports.
+timed this layout with revision B's slice views. The slack, electrical and
+clock checks passed, with the worst slacks below read from its timing reports.
 
 .. code-block:: text
 
    PASS  electrical   19 of 19 items passed, 4489 s
    PASS  slack        42 of 42 items passed, 4492 s
+   PASS  clocks       16 of 16 items passed, 9482 s
+   figures: period_ns=0.6896 setup_slack_ns=0.006237 hold_slack_ns=0.005461
 
 ========= ======================= =======================
 Mode      Setup at SS             Hold at FF
