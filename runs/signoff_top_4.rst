@@ -39,8 +39,18 @@ below had passed when this record was written, 120 minutes into the run.
    PASS  power        4 of 4 items passed, 4637 s
    PASS  drc          3 of 3 items passed, 6676 s
 
-The static IR drop, the levels check, the goals and the record had not
-ended then, so the run's verdict is not in this record. The setup and
-hold slacks of grid-1 (+2.6 ps and +1.4 ps) and its IR drop (1.00% and
-1.06% against the new 1.5% share) were read by the same command with
-those checks only.
+The run then ended as below (180 minutes in all).
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 7494 s
+   PASS  routing      6 of 6 items passed, 10694 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS vfu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack is +2.6 ps at SS and hold +1.4 ps at FF. The static IR drop is
+1.005% (7.03 mV) on VDD and 1.059% (7.41 mV) on VSS against the top's 1.5%
+share, 1.73% and 1.79% with the slice's. The levels check read the slice's
+passing run sign-off-slice-6, and the block draws 783.6 mW on the
+workload. ``runs/signoff.csv`` holds the figures of this run.
