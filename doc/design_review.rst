@@ -126,8 +126,9 @@ and the bench runs are those of the top-level testbench.
      - serious
      - Each multiply-add is one tree cut by a register over two cycles, and
        argmax compares all 105 pairs at once.
-     - placed timing at SS
-     - open at the top; the slice passes sign-off timing
+     - placed timing at SS, then sign-off timing of both levels
+     - closed. Sign-off setup slack at SS is +5.4 ps in the slice (run
+       sign-off-slice-6) and +2.6 ps at the top (run sign-off-top-4)
    * - R12
      - A fabric reset while the core captures a snapshot gives the core
        defaults or a mixture, and a core reset alone returns the core's
@@ -192,8 +193,9 @@ and the bench runs are those of the top-level testbench.
        and logic on the workload, as a macro load on its supply pins, and
        the 3% limit is shared equally between the two levels (10.5).
      - sign-off IR drop at the top
-     - open; 1.00% on VDD and 1.06% on VSS against the top's 1.5% share
-       (run grid-1), to be read again on the final layout
+     - closed. 1.005% on VDD and 1.059% on VSS against the top's 1.5%
+       share in the top's whole run on the final layout (run
+       sign-off-top-4), 1.73% and 1.79% with the slice's drop
    * - R19
      - Two hits of one beat, in the same lane of two columns, need one
        result slot in one cycle. Four such beats make the last result four

@@ -15,8 +15,10 @@ and the result and eviction merges in its east region. Its core runs on
 revisions are built from one frozen netlist. Revision A has the full die,
 and revision B, the shorter die of the late change, gives up a strip along
 the north edge. The function, ports and registers are given in the
-specification and the interface description. Neither revision is signed
-off, and the items still open are listed in section 9.
+specification and the interface description. Revision A is signed off at
+both levels (runs sign-off-slice-6 and sign-off-top-4). Revision B is not
+signed off until both of its levels pass whole sign-off runs, and the items
+still open are listed in section 9.
 
 1. Block and views
 ==================
@@ -390,29 +392,29 @@ Figure                                          Power              Run
 Slice, on the workload                          93.6 mW            sign-off-slice-6
 Top's own cells, slices not counted             35.2 mW            sign-off-top-2 (route-2 layout)
 Whole block, revision A                         783.6 mW           sign-off-top-3 (route-4 layout)
-Whole block, revision A, grid-1 layout          TOP-WHOLE-PENDING  sign-off-top-4, in progress
+Whole block, revision A, grid-1 layout          783.6 mW           sign-off-top-4 (whole run)
 Whole block, revision B                         not measured       none
 =============================================== ================== ================================
 
 Run grid-1 rebuilt the top from its power grid stage with the same
 placement, and its sign-off ran only the slack, electrical and IR checks.
-The block's power on the final layout will be read by the top's whole run
-sign-off-top-4, which is in progress.
+The top's whole run sign-off-top-4 read the block's power on that final
+layout.
 
 The static IR-drop limit is 3% of the supply on each rail, shared equally
 between the two levels, 1.5% inside a slice and 1.5% at the top, because
 the drops of the two levels add (the specification, section 10.5). The
-measured drops are listed below. The sum counts the top's drop of run
-grid-1, which read the slack, electrical and IR checks only. The top's
-whole run on the same layout reads the drop again.
+measured drops are listed below. The sum counts the top's drop of its
+whole run sign-off-top-4 on the final layout, which equals that of run
+grid-1 on the same layout.
 
 ===================== ======== ================== ================== ============================
 Level                 Share    VDD                VSS                Run
 ===================== ======== ================== ================== ============================
 Slice                 1.5%     0.72%              0.73%              sign-off-slice-6
 Top                   1.5%     1.00% (7.03 mV)    1.06% (7.41 mV)    grid-1
-Top, whole run        1.5%     TOP-WHOLE-PENDING  TOP-WHOLE-PENDING  sign-off-top-4, in progress
-Sum                   3%       1.72%              1.79%
+Top, whole run        1.5%     1.005% (7.03 mV)   1.059% (7.41 mV)   sign-off-top-4
+Sum                   3%       1.73%              1.79%
 ===================== ======== ================== ================== ============================
 
 Before run grid-1 aligned the M7 pairs with the slices' centre lines, the
@@ -454,10 +456,9 @@ events, and its latency is not bounded by a test (section 9).
 The items of the pending list of sign-off and of the open list in the
 Barcoo-VFU overview (section Status) are listed below, with the figure and
 the run behind each. Only the first stands in the pending list. Four items
-of the overview have moved since it was written (the levels check, the
-top's IR drop, flat hold and revision B), and their rows give the present
-state. The figures that the top's whole run sign-off-top-4, now in
-progress, will give are marked TOP-WHOLE-PENDING.
+that the overview listed before revision A's whole runs (the levels
+check, the top's IR drop, flat hold and the top's whole run) are now
+closed, and their rows say by which run.
 
 .. list-table::
    :header-rows: 1
@@ -475,21 +476,18 @@ progress, will give are marked TOP-WHOLE-PENDING.
        within 1.8 ps of sign-off is proposed and not applied.
      - route-2, timer-1
    * - Levels check of the top
-     - The slice's whole run on its GDS now passes every check, the
-       gate-level runs 24 of 24 with an 80-minute limit a run, so the item
-       has left the pending list. The check itself is read in the top's
-       whole run (TOP-WHOLE-PENDING).
+     - Closed. The slice's whole run passes every check, the gate-level
+       runs 24 of 24 with an 80-minute limit a run, and the top's whole run
+       read it and passed its levels check.
      - sign-off-slice-6, sign-off-top-4
    * - Whole sign-off run of the top on the grid-1 layout
-     - Run sign-off-top-4 is in progress. Its DRC is TOP-WHOLE-PENDING, its
-       LVS TOP-WHOLE-PENDING and its gate-level simulation
-       TOP-WHOLE-PENDING. DRC and LVS were clean on the layout before.
-     - sign-off-top-3, sign-off-top-4
+     - Closed. SIGNOFF PASS: DRC and LVS clean, gate-level runs 24 of 24,
+       power 783.6 mW on the workload, setup +2.6 ps and hold +1.4 ps.
+     - sign-off-top-4
    * - Static IR drop of the top
-     - 1.00% on VDD and 1.06% on VSS, within the top's 1.5% share, and the
-       item has left the pending list. The overview still measures it
-       against the former 1% share. Row R18 of the design review waits for
-       the reading of a whole run on the final layout (TOP-WHOLE-PENDING).
+     - Closed. 1.005% on VDD and 1.059% on VSS on the final layout, within
+       the top's 1.5% share, and row R18 of the design review is closed on
+       it.
      - grid-1, sign-off-top-4
    * - Flat hold at FF, functional mode
      - The overview lists a miss of 13.0 ps on ``res_tready``, which is
@@ -498,14 +496,15 @@ progress, will give are marked TOP-WHOLE-PENDING.
        too, with hold +5.2 ps at FF.
      - flat-3, revb-2
    * - CPU time of the testbench
-     - The twelve runs took 34.6 s, and 74 s on a loaded machine, against
-       the 40 s budget.
-     - sign-off-slice-3, sign-off-slice-4
+     - The twelve runs took 34.6 s before the checks of rows R22, R23 and
+       R25 were added, and 73.1 s and 91.8 s with them on a loaded machine,
+       against the 40 s budget.
+     - sign-off-slice-3, sign-off-slice-6, sign-off-top-4
    * - Latency of beats that allocate a brick
-     - The 27-cycle bound is shown only on beats whose bricks are already
-       resident (26 cycles). Allocating beats are not bounded by a test
-       (the design review, row R25).
-     - sign-off-top-3
+     - Closed. Bench run latency bounds 48 beats whose hits allocate to
+       27 cycles (27 measured) and resident beats to 26 (the design
+       review, row R25).
+     - testbench of commit 8eaaa3a, sign-off-top-4
    * - Revision B
      - The top meets setup by 6.2 ps at SS and hold by 5.5 ps at FF at
        sign-off, and the electrical limits pass. The project's clock
@@ -518,6 +517,5 @@ progress, will give are marked TOP-WHOLE-PENDING.
        with ``make REVISION=b`` after revision A.
      - none
 
-The figures still to be measured for this datasheet are those of the top's
-whole run on the grid-1 layout (sections 7 and 9) and revision B's power
-and IR drop, which need a whole run of both of its levels.
+The figures still to be measured for this datasheet are revision B's
+power and IR drop, which need a whole run of both of its levels.
