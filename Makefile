@@ -13,18 +13,18 @@ RTL_LIST     ?= rtl/files.f
 
 export PLATFORM_DIR THREADS
 
-# Revision B (REVISION=b) places and routes revision A's netlist, taken
-# after its scan stitching, on the shorter outline, in folders of its own.
+# Revision B (REVISION=b) places and routes revision A's final netlist,
+# without its buffers, on the shorter outline, in folders of its own.
 REVISION ?= a
 export REVISION
 
 ifeq ($(REVISION),b)
 SLICE         := $(BUILD)/revb/vfu_slice
 TOP           := $(BUILD)/revb/vfu_top
-SLICE_NETLIST := $(BUILD)/vfu_slice/4_scan.v
-TOP_NETLIST   := $(BUILD)/vfu_top/4_scan.v
+SLICE_NETLIST := $(BUILD)/vfu_slice/9_final.v
+TOP_NETLIST   := $(BUILD)/vfu_top/9_final.v
 TOP_ORDER     := $(BUILD)/vfu_top/5_place.scan_order
-TOP_SEED      := $(BUILD)/vfu_top/4_scan.positions
+TOP_SEED      := $(BUILD)/vfu_top/9_final.positions
 CONFIG        := _revb
 else
 SLICE         := $(BUILD)/vfu_slice
@@ -86,25 +86,29 @@ route: slice-route top-route
 # (run route-4).
 define back_end
 $(2)/cts.sum: $(2)/5_place.odb $(3) flow/cts.tcl flow/libs.tcl flow/$(1).settings.tcl \
-              flow/$(1).route_settings.tcl $$(wildcard flow/$(1).*clock.tcl) constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).cts.tcl) FORCE
+              flow/$(1).route_settings.tcl $$(wildcard flow/$(1).*clock.tcl) constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).cts.tcl) \
+              $$(wildcard $$(TOOL_HOOKS)/$(1).revision_$$(REVISION).tcl) FORCE
 	$$(checksum)
 $(2)/6_cts.odb: $(2)/cts.sum
 	$$(call back_stage,$(1)) $$(PNR) flow/cts.tcl > $(2)/6_cts.log 2>&1
 
 $(2)/grt.sum: $(2)/6_cts.odb flow/grt.tcl flow/libs.tcl flow/$(1).settings.tcl flow/$(1).route_settings.tcl \
-              constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).grt.tcl) FORCE
+              constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).grt.tcl) \
+              $$(wildcard $$(TOOL_HOOKS)/$(1).revision_$$(REVISION).tcl) FORCE
 	$$(checksum)
 $(2)/7_grt.odb: $(2)/grt.sum
 	$$(call back_stage,$(1)) $$(PNR) flow/grt.tcl > $(2)/7_grt.log 2>&1
 
 $(2)/drt.sum: $(2)/7_grt.odb flow/drt.tcl flow/libs.tcl flow/$(1).settings.tcl flow/$(1).route_settings.tcl \
-              constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).drt.tcl) FORCE
+              constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).drt.tcl) \
+              $$(wildcard $$(TOOL_HOOKS)/$(1).revision_$$(REVISION).tcl) FORCE
 	$$(checksum)
 $(2)/8_route.odb: $(2)/drt.sum
 	$$(call back_stage,$(1)) $$(PNR) flow/drt.tcl > $(2)/8_route.log 2>&1
 
 $(2)/eco.sum: $(2)/8_route.odb flow/eco.tcl flow/libs.tcl flow/$(1).settings.tcl flow/$(1).route_settings.tcl \
-              constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).eco.tcl) FORCE
+              constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).eco.tcl) \
+              $$(wildcard $$(TOOL_HOOKS)/$(1).revision_$$(REVISION).tcl) FORCE
 	$$(checksum)
 $(2)/8_eco.odb: $(2)/eco.sum
 	$$(if $(5),$$(call back_stage,$(1)) ECO_INPUT=8_route ECO_OUTPUT=8_eco1 $$(PNR) flow/eco.tcl > $(2)/8_eco1.log 2>&1)
@@ -175,7 +179,7 @@ $(SLICE)/4_scan.odb: $(SLICE)/scan.sum
 	$(call stage,vfu_slice) $(PNR) flow/scan.tcl > $(SLICE)/4_scan.log 2>&1
 
 $(SLICE)/place.sum: $(SLICE)/4_scan.odb flow/place.tcl flow/libs.tcl flow/vfu_slice.settings.tcl \
-                    $(wildcard flow/vfu_slice.*_place.tcl) $(wildcard $(TOOL_HOOKS)/vfu_slice.place.tcl) \
+                    $(wildcard flow/vfu_slice.*_place.tcl) $(wildcard $(TOOL_HOOKS)/vfu_slice.place.tcl) $(wildcard $(TOOL_HOOKS)/vfu_slice.revision_$(REVISION).tcl) \
                     constraints/vfu_slice.func.sdc FORCE
 	$(checksum)
 $(SLICE)/5_place.odb: $(SLICE)/place.sum
@@ -254,7 +258,7 @@ $(TOP)/4_scan.odb: $(TOP)/scan.sum
 	$(call stage,vfu_top) SEED_POSITIONS=$(TOP_SEED) $(PNR) flow/scan.tcl > $(TOP)/4_scan.log 2>&1
 
 $(TOP)/place.sum: $(TOP)/4_scan.odb $(TOP_ORDER) flow/place.tcl flow/libs.tcl flow/vfu_top.settings.tcl \
-                  $(wildcard flow/vfu_top.*_place.tcl) $(wildcard $(TOOL_HOOKS)/vfu_top.place.tcl) \
+                  $(wildcard flow/vfu_top.*_place.tcl) $(wildcard $(TOOL_HOOKS)/vfu_top.place.tcl) $(wildcard $(TOOL_HOOKS)/vfu_top.revision_$(REVISION).tcl) \
                   constraints/vfu_top.func.sdc FORCE
 	$(checksum)
 $(TOP)/5_place.odb: $(TOP)/place.sum
@@ -277,12 +281,8 @@ ifeq ($(REVISION),b)
 $(SLICE_NETLIST) $(TOP_NETLIST) $(TOP_ORDER) $(TOP_SEED): FORCE
 	$(MAKE) REVISION=a $@
 else
-$(SLICE)/4_scan.v: $(SLICE)/4_scan.odb flow/netlist.tcl
-	$(call stage,vfu_slice) NETLIST_STAGE=4_scan $(PNR) flow/netlist.tcl > $(SLICE)/4_scan.netlist.log 2>&1
-$(TOP)/4_scan.v: $(TOP)/4_scan.odb flow/netlist.tcl
-	$(call stage,vfu_top) NETLIST_STAGE=4_scan $(PNR) flow/netlist.tcl > $(TOP)/4_scan.netlist.log 2>&1
-$(TOP)/4_scan.positions: $(TOP)/4_scan.odb flow/positions.tcl
-	$(call stage,vfu_top) POSITIONS_STAGE=4_scan $(PNR) flow/positions.tcl > $(TOP)/4_scan.positions.log 2>&1
+$(TOP)/9_final.positions: $(TOP)/9_final.odb flow/positions.tcl
+	$(call stage,vfu_top) POSITIONS_STAGE=9_final $(PNR) flow/positions.tcl > $(TOP)/9_final.positions.log 2>&1
 $(TOP)/5_place.scan_order: $(TOP)/5_place.odb flow/scan_order.tcl
 	$(call stage,vfu_top) ORDER_STAGE=5_place $(PNR) flow/scan_order.tcl > $(TOP)/5_place.order.log 2>&1
 endif

@@ -8,6 +8,7 @@ source flow/$level.settings.tcl
 source flow/$level.route_settings.tcl
 
 read_db $results/5_place.odb
+tool_hook revision_$revision
 read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $clock_layers

@@ -17,6 +17,7 @@ source flow/$level.route_settings.tcl
 set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "8_eco"}]
 read_db $results/$eco_input.odb
+tool_hook revision_$revision
 source $platform/setRC.tcl
 if {!$eco_budgets_extracted} {
   set ::clock_tree_built 1

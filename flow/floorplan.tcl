@@ -6,8 +6,8 @@
 source flow/libs.tcl
 source flow/$level.settings.tcl
 
-# Revision B starts from revision A's netlist after the scan swap and
-# stitching, so that the two differ only in buffers and cell sizes.
+# Revision B starts from revision A's final netlist, so that the two
+# differ only in buffers and cell sizes.
 set netlist [expr {$revision eq "a" ? "$results/1_synth.v" : $::env(FROZEN_NETLIST)}]
 read_verilog $netlist
 link_design $level
@@ -23,6 +23,13 @@ if {$revision eq "b"} {
       $object rename [string map [list "\\/" "/"] $name]
     }
   }
+
+  # Revision A's clock tree and its repair and port buffers are taken out,
+  # because this die needs its own. The logic that repair rebuilt in
+  # revision A stays as it is.
+  set before [llength [$block getInsts]]
+  remove_buffers
+  puts "Buffers of revision A taken out: [expr {$before - [llength [$block getInsts]]}]"
 }
 
 read_sdc constraints/$level.func.sdc

@@ -8,6 +8,7 @@ source flow/$level.settings.tcl
 source flow/$level.route_settings.tcl
 
 read_db $results/6_cts.odb
+tool_hook revision_$revision
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]

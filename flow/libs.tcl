@@ -33,7 +33,8 @@ proc level_hook {step} {
 
 # Settings that only one layout tool takes stand in the folder that the
 # make include names in TOOL_HOOKS, one file per stage and level. A flow
-# run by another tool runs without them.
+# run by another tool runs without them. Each stage that repairs also
+# sources the step revision_a or revision_b, for settings of one revision.
 proc tool_hook {step} {
   if {![info exists ::env(TOOL_HOOKS)] || $::env(TOOL_HOOKS) eq ""} {
     return 0

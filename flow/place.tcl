@@ -7,6 +7,7 @@ source flow/libs.tcl
 source flow/$level.settings.tcl
 
 read_db $results/4_scan.odb
+tool_hook revision_$revision
 read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers
