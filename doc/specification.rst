@@ -637,13 +637,15 @@ Top outline            901.692 x 409.860 um         901.692 x 385.020 um
 Slice utilization      54% (outline)                57.6% (same cells)
 ====================== ============================ =========================
 
-The netlist stays frozen. Revision B starts from revision A's netlist after
-the scan swap and stitching, and takes the order of the top's core chains
-from revision A's placement, so that the scan chains are the same. Both
-levels are then placed and routed again, and only buffers, cell sizes and
-the clock trees are new. The sign-off configuration of each level in
-revision B compares its final netlist, ports and pin order with revision
-A's final layout.
+The netlist stays frozen. Revision B starts from revision A's final
+netlist at each level, with every buffer taken out, the clock trees' among
+them, so the logic that revision A's repair rebuilt and its scan chains are
+kept. Both levels are then placed and routed again, and repair may only
+size cells and add buffers, since a repair that rebuilds cones of logic on
+its own makes the two revisions' logic differ. The top's placement checks
+that each chain still holds revision A's order. The sign-off configuration
+of each level in revision B compares its final netlist, ports and pin order
+with revision A's final layout.
 
 The west, east and south pins of the top keep revision A's coordinates and
 layers, because they lie below 88% of revision A's height (360.68 um). The
@@ -661,10 +663,12 @@ Setting                    Revision A           Revision B           Reason
 ========================== ==================== ==================== ==============================
 Slice die height           198.450 um           186.030 um           the strip of the late change
 Top die height             409.860 um           385.020 um           two slice rows and a channel
-Netlist                    synthesis            revision A's after   frozen netlist, same chains
-                                                scan stitching
-Top core chain order       from placement       revision A's         same scan chains
-Top placement start        none                 revision A's first   its own placement overflowed
+Netlist                    synthesis            revision A's final,  frozen netlist, same chains
+                                                buffers taken out
+Repair                     sizing, buffers,     sizing and buffers   only buffers and sizes may
+                           rebuilt logic        only                 differ (run revb-3)
+Top core chain order       from placement       revision A's, kept   same scan chains
+Top placement start        none                 revision A's final   its own placement overflowed
                                                 placement, scaled    global routing (run revb-1)
 Record strips of the top   8.0 um               9.5 um               record pins 12% closer, same
                                                                      register density (run revb-1)

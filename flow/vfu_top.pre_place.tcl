@@ -142,108 +142,111 @@ foreach port [lsort -integer [dict keys $chains]] {
 # New order
 # ===========================================================================
 
-set total [expr {[llength $west_flops] + [llength $east_flops]}]
-set east_count [expr {max(1, round([llength $core_ports] * [llength $east_flops] / double($total)))}]
-set west_count [expr {[llength $core_ports] - $east_count}]
-
-# Each east chain ends on a few west flops at the south edge, so that its
-# last hop to the scan output beside the register file is short.
-set tail_count 16
-set west_flops [lsort -integer -index 2 $west_flops]
-set tails {}
-for {set chain 0} {$chain < $east_count} {incr chain} {
-  set tail [lrange $west_flops 0 [expr {$tail_count - 1}]]
-  set west_flops [lrange $west_flops $tail_count end]
-  lappend tails [lmap flop [lsort -integer -index 1 -decreasing $tail] { lindex $flop 0 }]
-}
-
-# West chains in bands from south to north
-set size [expr {double([llength $west_flops]) / $west_count}]
-set orders {}
-for {set chain 0} {$chain < $west_count} {incr chain} {
-  set band [lrange $west_flops [expr {round($chain * $size)}] [expr {round(($chain + 1) * $size) - 1}]]
-  lappend orders [serpentine $band up]
-}
-
-# East chains: out through the crossings, a band of the east region from
-# the central channel outwards, and back through the crossings
-set centre_y [expr {round(($core_margin + $slice_height + $channel_y / 2.0) * $dbu)}]
-set east_flops [lsort -integer -index 2 $east_flops]
-set size [expr {double([llength $east_flops]) / $east_count}]
-set legs [expr {2 * $east_count}]
-for {set chain 0} {$chain < $east_count} {incr chain} {
-  set band [lrange $east_flops [expr {round($chain * $size)}] [expr {round(($chain + 1) * $size) - 1}]]
-  set middle [lindex $band [expr {[llength $band] / 2}] 2]
-  set direction [expr {$middle < $centre_y ? "down" : "up"}]
-
-  set outward {}
-  set homeward {}
-  foreach crossing {1 2 3} {
-    set flops [lsort -integer -index 1 [dict get $relay_flops $crossing]]
-    set share [expr {double([llength $flops]) / $legs}]
-    set out  [lrange $flops [expr {round(2 * $chain * $share)}] [expr {round((2 * $chain + 1) * $share) - 1}]]
-    set back [lrange $flops [expr {round((2 * $chain + 1) * $share)}] [expr {round((2 * $chain + 2) * $share) - 1}]]
-    lappend outward {*}[lmap flop $out { lindex $flop 0 }]
-    set homeward [concat [lmap flop [lreverse $back] { lindex $flop 0 }] $homeward]
-  }
-  lappend orders [concat $outward [serpentine $band $direction] $homeward [lindex $tails $chain]]
-}
-
-# A chain must not end at the first stage of a synchronizer, which captures
-# a flop of the other clock. Such a flop goes to the front instead.
-proc clock_root {net} {
-  foreach bterm [$net getBTerms] {
-    return [$bterm getName]
-  }
-  set driver [driver_pin $net]
-  if {$driver eq ""} {
-    return ""
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    return [clock_root [[$inst findITerm CLK] getNet]]
-  }
-  if {[regexp {^(BUF|INV|HB)} $master]} {
-    return [clock_root [[$inst findITerm A] getNet]]
-  }
-  return ""
-}
-
-proc first_stage {inst} {
-  set net [[$inst findITerm D] getNet]
-  while {[set driver [driver_pin $net]] ne ""} {
-    set source [$driver getInst]
-    set master [[$source getMaster] getName]
-    if {[regexp {^(SDFH|DFF)} $master]} {
-      set there [clock_root [[$source findITerm CLK] getNet]]
-      return [expr {$there ne "" && $there ne [clock_root [[$inst findITerm CLK] getNet]]}]
-    }
-    if {![regexp {^(BUF|HB)} $master]} {
-      return 0
-    }
-    set net [[$source findITerm A] getNet]
-  }
-  return 0
-}
-
-set orders [lmap order $orders {
-  expr {[first_stage [lindex $order end]] ? [linsert [lrange $order 0 end-1] 0 [lindex $order end]] : $order}
-}]
-
-# Revision B keeps the chains of revision A's placement, so that its
-# netlist differs only in buffers and cell sizes.
+# Revision B's netlist already holds the chains of revision A's placement,
+# which must stay as they are, so that the two differ only in buffers and
+# cell sizes. They are compared with that order and not stitched again.
 if {$revision eq "b"} {
   set stitched [open $::env(SCAN_ORDER)]
-  set given [dict create]
   while {[gets $stitched line] >= 0} {
-    dict set given [lindex $line 0] [lmap name [lrange $line 1 end] { $block findInst $name }]
+    set port [lindex $line 0]
+    set found [expr {[dict exists $chains $port] ? [lmap inst [dict get $chains $port] { $inst getName }] : {}}]
+    if {$found ne [lrange $line 1 end]} {
+      error "chain $port differs from revision A's order"
+    }
   }
   close $stitched
-  set orders [lmap port $core_ports { dict get $given $port }]
-  if {"NULL" in [concat {*}$orders]} {
-    error "revision A's chain order names flops that this netlist lacks"
+  puts "scan order: [dict size $chains] chains as in revision A"
+  set core_ports {}
+  set orders {}
+} else {
+  set total [expr {[llength $west_flops] + [llength $east_flops]}]
+  set east_count [expr {max(1, round([llength $core_ports] * [llength $east_flops] / double($total)))}]
+  set west_count [expr {[llength $core_ports] - $east_count}]
+
+  # Each east chain ends on a few west flops at the south edge, so that its
+  # last hop to the scan output beside the register file is short.
+  set tail_count 16
+  set west_flops [lsort -integer -index 2 $west_flops]
+  set tails {}
+  for {set chain 0} {$chain < $east_count} {incr chain} {
+    set tail [lrange $west_flops 0 [expr {$tail_count - 1}]]
+    set west_flops [lrange $west_flops $tail_count end]
+    lappend tails [lmap flop [lsort -integer -index 1 -decreasing $tail] { lindex $flop 0 }]
   }
+
+  # West chains in bands from south to north
+  set size [expr {double([llength $west_flops]) / $west_count}]
+  set orders {}
+  for {set chain 0} {$chain < $west_count} {incr chain} {
+    set band [lrange $west_flops [expr {round($chain * $size)}] [expr {round(($chain + 1) * $size) - 1}]]
+    lappend orders [serpentine $band up]
+  }
+
+  # East chains: out through the crossings, a band of the east region from
+  # the central channel outwards, and back through the crossings
+  set centre_y [expr {round(($core_margin + $slice_height + $channel_y / 2.0) * $dbu)}]
+  set east_flops [lsort -integer -index 2 $east_flops]
+  set size [expr {double([llength $east_flops]) / $east_count}]
+  set legs [expr {2 * $east_count}]
+  for {set chain 0} {$chain < $east_count} {incr chain} {
+    set band [lrange $east_flops [expr {round($chain * $size)}] [expr {round(($chain + 1) * $size) - 1}]]
+    set middle [lindex $band [expr {[llength $band] / 2}] 2]
+    set direction [expr {$middle < $centre_y ? "down" : "up"}]
+
+    set outward {}
+    set homeward {}
+    foreach crossing {1 2 3} {
+      set flops [lsort -integer -index 1 [dict get $relay_flops $crossing]]
+      set share [expr {double([llength $flops]) / $legs}]
+      set out  [lrange $flops [expr {round(2 * $chain * $share)}] [expr {round((2 * $chain + 1) * $share) - 1}]]
+      set back [lrange $flops [expr {round((2 * $chain + 1) * $share)}] [expr {round((2 * $chain + 2) * $share) - 1}]]
+      lappend outward {*}[lmap flop $out { lindex $flop 0 }]
+      set homeward [concat [lmap flop [lreverse $back] { lindex $flop 0 }] $homeward]
+    }
+    lappend orders [concat $outward [serpentine $band $direction] $homeward [lindex $tails $chain]]
+  }
+
+  # A chain must not end at the first stage of a synchronizer, which captures
+  # a flop of the other clock. Such a flop goes to the front instead.
+  proc clock_root {net} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_pin $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [clock_root [[$inst findITerm CLK] getNet]]
+    }
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      return [clock_root [[$inst findITerm A] getNet]]
+    }
+    return ""
+  }
+
+  proc first_stage {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {[set driver [driver_pin $net]] ne ""} {
+      set source [$driver getInst]
+      set master [[$source getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master]} {
+        set there [clock_root [[$source findITerm CLK] getNet]]
+        return [expr {$there ne "" && $there ne [clock_root [[$inst findITerm CLK] getNet]]}]
+      }
+      if {![regexp {^(BUF|HB)} $master]} {
+        return 0
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    return 0
+  }
+
+  set orders [lmap order $orders {
+    expr {[first_stage [lindex $order end]] ? [linsert [lrange $order 0 end-1] 0 [lindex $order end]] : $order}
+  }]
 }
 
 # ===========================================================================
