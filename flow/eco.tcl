@@ -271,11 +271,48 @@ proc violation_nets {} {
   return [lmap name $names { string range $name 4 end }]
 }
 
+# Signal nets of the cells within a margin (um) of any violation, so that
+# a spot that the violation nets alone cannot clear is routed again whole
+proc neighbour_nets {margin} {
+  global results eco_output block
+  set report [open $results/$eco_output.drc.rpt]
+  set text [read $report]
+  close $report
+  set micron [$block getDefUnits]
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
+      expr {round($value * $micron)}
+    }]
+  }
+  set names {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$cell xMax] < $x0 || [$cell xMin] > $x1 || [$cell yMax] < $y0 || [$cell yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+          lappend names [$net getName]
+        }
+      }
+      break
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# From the third attempt on, the nets of the cells around each violation
+# go too, within 3, 6 and then 9 um of it.
 route_changed_nets
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
   set names [violation_nets]
   if {![llength $names]} {
     break
+  }
+  if {$attempt >= 3} {
+    set names [lsort -unique [concat $names [neighbour_nets [expr {3.0 * ($attempt - 2)}]]]]
   }
   puts "Routing again from the start, attempt $attempt: [join $names { }]"
   global_route -start_incremental
