@@ -69,7 +69,7 @@ GDS_MERGE = klayout -zz -r flow/gds.py
 .PHONY: place route slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-views slice-image \
         slice-cts slice-route slice-final slice-gds \
         top-synth top-floorplan top-pdn top-scan top-place top-image top-cts top-route top-final top-gds \
-        check-floorplan count-vt ir-budget compare-pins compare-pins-moved slice-early top-early FORCE
+        check-floorplan count-vt ir-budget doc-images compare-pins compare-pins-moved slice-early top-early FORCE
 
 place: slice-place top-place
 route: slice-route top-route
@@ -299,6 +299,14 @@ check-floorplan: $(SLICE)/5_place.odb $(TOP)/5_place.odb
 # runs (a missing report or a drop over 3% fails)
 ir-budget:
 	python3 scripts/ir_budget.py $(BUILD)/signoff/vfu_slice$(CONFIG)/report.json $(BUILD)/signoff/vfu_top$(CONFIG)/report.json
+
+# Pictures of the routed levels in doc/images, scaled down to 600 and 1200
+# pixels wide with 256 colours
+IMAGE_SUFFIX := $(if $(filter b,$(REVISION)),_revb)
+
+doc-images: $(SLICE)/9_final.png $(TOP)/9_final.png
+	convert $(SLICE)/9_final.png -resize 600x -colors 256 doc/images/vfu_slice$(IMAGE_SUFFIX)_routed.png
+	convert $(TOP)/9_final.png -resize 1200x -colors 256 doc/images/vfu_top$(IMAGE_SUFFIX)_routed.png
 
 # West, east and south pins of the two revisions' tops, and the order of
 # their north pins
