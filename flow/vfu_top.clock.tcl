@@ -134,6 +134,26 @@ foreach inst $trunk_buffers {
   $inst setPlacementStatus PLACED
 }
 
+# In revision B the builder hung the clock pin of u_slice4 on a leaf buffer
+# 115 um down a branch of the west tap's shared net. Routed, that branch gave
+# the leaf's input a slew of 161 ps, and the pin was clocked 45 ps after the
+# other slices' (run revb-3). A leaf buffer that drives a slice's clock pin
+# alone is therefore moved beside its own driver, so that it drives the long
+# wire by itself.
+if {$revision eq "b"} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm clk] getNet]
+    if {[llength [$net getITerms]] != 2} continue
+    set leaf [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} continue
+    set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    $leaf setLocation {*}[[$driver getInst] getLocation]
+    puts "clock slices: [$leaf getName] of [$inst getName] moved beside [[$driver getInst] getName]"
+  }
+}
+
 # ===========================================================================
 # Tap balance
 # ===========================================================================
