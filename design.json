@@ -83,6 +83,7 @@
       "+test=workload",
       "+test=latency",
       "+test=table",
+      "+test=victim",
       "+test=geometry",
       "+test=split",
       "+test=flush",

@@ -72,6 +72,7 @@
       "+test=workload",
       "+test=latency",
       "+test=table",
+      "+test=victim",
       "+test=geometry",
       "+test=split",
       "+test=flush",

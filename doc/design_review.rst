@@ -22,7 +22,10 @@ A row marked closed is covered by bench runs that pass in the function step
 of continuous integration, or by the first synthesis for R10.
 
 The findings are listed below. Section numbers refer to the specification,
-and the bench runs are those of the top-level testbench.
+and the bench runs are those of the top-level testbench. Bench run victim
+fills slice 0 to the sweeper's reserve, checks which brick each set-conflict
+miss evicts while the sweeper runs, and checks that the four free bricks and
+the lane's reserved brick are all allocated while ``evict_ready`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +68,7 @@ and the bench runs are those of the top-level testbench.
      - serious
      - The four bits are cleared and the way after the set's last victim is
        taken (6).
-     - bench run table, protocol model
+     - bench runs table and victim, protocol model
      - closed
    * - R5
      - A brick allocated by one update becomes the victim of the next miss

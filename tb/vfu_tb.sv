@@ -1577,6 +1577,217 @@ module vfu_tb;
   endtask
 
   // =========================================================================
+  // Run: victim
+  // =========================================================================
+
+  // From a core reset slice 0 takes 251 bricks, which leaves the four free
+  // bricks of the sweeper's reserve and the lane's reserved brick. The
+  // fillers come first, so the sweeper passes all of them before it reaches
+  // the followed sets.
+  localparam int VICTIM_FILLERS = 230;
+  localparam int VICTIM_FILL    = 251;
+  localparam int VICTIM_SETS    = 4;
+  localparam int PATH_SET       = 4;
+  localparam int BURST_MISSES   = 6;
+  localparam int BURST_ALLOWED  = 5;
+
+  function automatic bit [29:0] filler_brick(int index);
+    return brick_in(0, 0, 8 + index / 2, 750, 750, 50 + index % 2);
+  endfunction
+
+  // Two bricks a beat, in order
+  function automatic void queue_pairs(camera view, bit [29:0] bricks[$]);
+    for (int i = 0; i + 1 < bricks.size(); i += 2)
+      queue_pixels(aimed_random(view, bricks[i], dice.below(8)), aimed_random(view, bricks[i + 1], dice.below(8)));
+    if (bricks.size() % 2 == 1)
+      queue_pixels(aimed_random(view, bricks[bricks.size() - 1], dice.below(8)), no_return());
+  endfunction
+
+  task automatic await_departures(int count, int limit = 2000);
+    int waited = 0;
+    while (departed.size() < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (16)
+      @(posedge clk);
+  endtask
+
+  // Departures of one set of slice 0, the others kept in order
+  function automatic void take_departures(int set, ref bit [29:0] found[$]);
+    bit [29:0] kept[$];
+    found.delete();
+    foreach (departed[e])
+      if (slice_of(departed[e]) == 0 && set_of(departed[e]) == set)
+        found.push_back(departed[e]);
+      else
+        kept.push_back(departed[e]);
+    departed = kept;
+  endfunction
+
+  function automatic void judge_miss(set_policy set, bit [29:0] brick, string when);
+    bit [29:0] found[$];
+    string     problem;
+    take_departures(set.index, found);
+    if (found.size() > 1)
+      fail($sformatf("%s: one miss into set %0d of slice 0 evicted %s and %s", when, set.index,
+                     brick_text(found[0]), brick_text(found[1])));
+    problem = set.miss(brick, found.size() != 0, found.size() != 0 ? found[0] : '0);
+    if (problem != "")
+      fail($sformatf("%s: miss of %s into set %0d of slice 0: %s", when, brick_text(brick), set.index, problem));
+  endfunction
+
+  // Hits on residents of a followed set, then the miss of its next arrival
+  function automatic bit [29:0] queue_miss(camera view, set_policy set, int arrival, bit [29:0] hits[$]);
+    bit [29:0] brick = policy_brick(set.index, arrival);
+    foreach (hits[h])
+      set.hit(hits[h]);
+    hits.push_back(brick);
+    queue_pairs(view, hits);
+    return brick;
+  endfunction
+
+  // The sweeper restores its reserve with exactly one brick
+  task automatic await_sweeper(input string when, output bit [29:0] taken);
+    await_departures(departed.size() + 1);
+    repeat (200)
+      @(posedge clk);
+    if (departed.size() != 1)
+      fail($sformatf("%s: the pool fell one brick below its reserve and the sweeper evicted %0d bricks, 1 expected",
+                     when, departed.size()));
+    taken = departed.size() != 0 ? departed[0] : '0;
+    departed.delete();
+  endtask
+
+  task automatic run_victim();
+    camera     view = directed_view(1600.0, 1488.0, 36.0);
+    set_policy sets[$];
+    bit [29:0] bricks[$];
+    bit [29:0] missed[VICTIM_SETS];
+    int        arrival[VICTIM_SETS];
+    bit [29:0] taken;
+    int        filler = 0;
+    int        owed;
+
+    configure(carve_value(0, 0, 8), CLAMP_DEFAULT);
+    queue_header(view, 1);
+    policy_watch = 1;
+    departed.delete();
+
+    // Fill
+    while (filler < VICTIM_FILLERS)
+      bricks.push_back(filler_brick(filler++));
+    for (int s = 0; s < VICTIM_SETS; s++) begin
+      set_policy followed = new(s);
+      sets.push_back(followed);
+      for (int a = 0; a < 4; a++) begin
+        bricks.push_back(policy_brick(s, a));
+        void'(followed.miss(policy_brick(s, a), 0, '0));
+      end
+      arrival[s] = 4;
+    end
+    for (int a = 0; a < 4; a++)
+      bricks.push_back(policy_brick(PATH_SET, a));
+    while (bricks.size() < VICTIM_FILL)
+      bricks.push_back(filler_brick(filler++));
+    queue_pairs(view, bricks);
+    await_results();
+    repeat (64)
+      @(posedge clk);
+    $display("victim: slice 0 holds %0d bricks", VICTIM_FILL);
+    if (departed.size() != 0)
+      fail($sformatf("%s evicted while slice 0 held %0d bricks, no set was full and the pool held more than its reserve",
+                     brick_text(departed[0]), VICTIM_FILL));
+    departed.delete();
+
+    // Set-conflict misses with the sweeper idle. Set 3 takes four, each
+    // after hits on all its bricks, so that its victims fix the order of
+    // its ways.
+    for (int s = 0; s < VICTIM_SETS; s++)
+      for (int round = 0; round < (s == 3 ? 4 : 1); round++) begin
+        bit [29:0] hits[$];
+        bit [29:0] brick;
+        if (round != 0)
+          hits = sets[s].resident;
+        brick = queue_miss(view, sets[s], arrival[s]++, hits);
+        await_results();
+        await_departures(1);
+        judge_miss(sets[s], brick, "sweeper idle");
+      end
+    if (departed.size() != 0)
+      fail($sformatf("%s evicted with the sweeper idle and no miss into its set", brick_text(departed[0])));
+    departed.delete();
+
+    // One more brick leaves the pool below its reserve, so the sweeper runs
+    // and clears the fillers' bits while the sets take their last misses.
+    // Set s has the brick of its last miss and its s oldest bricks
+    // referenced (set 3 all four), each hit in the beats just before the
+    // miss, and at least one clear bit unless every bit is set.
+    bricks.delete();
+    bricks.push_back(filler_brick(filler++));
+    queue_pairs(view, bricks);
+    for (int s = 0; s < VICTIM_SETS; s++) begin
+      bit [29:0] hits[$];
+      for (int r = 0; r < (s == 3 ? 4 : s); r++)
+        hits.push_back(sets[s].resident[r]);
+      if (s != 3)
+        hits.push_back(sets[s].resident[3]);
+      missed[s] = queue_miss(view, sets[s], arrival[s]++, hits);
+    end
+    await_results();
+    await_departures(VICTIM_SETS);
+    foreach (sets[s])
+      judge_miss(sets[s], missed[s], "sweeper running");
+    $display("victim: %0d misses judged with the sweeper running", VICTIM_SETS);
+
+    await_sweeper("after the misses", taken);
+
+    // Hits on every resident brick but the fillers, then one more
+    // allocation, so that the sweeper takes a filler and returns its number
+    // to the pool
+    bricks.delete();
+    foreach (sets[s])
+      foreach (sets[s].resident[r])
+        bricks.push_back(sets[s].resident[r]);
+    for (int a = 0; a < 4; a++)
+      bricks.push_back(policy_brick(PATH_SET, a));
+    for (int i = VICTIM_FILLERS; i < filler; i++)
+      bricks.push_back(filler_brick(i));
+    foreach (bricks[i])
+      if (bricks[i] == taken) begin
+        bricks.delete(i);
+        break;
+      end
+    bricks.push_back(filler_brick(filler++));
+    queue_pairs(view, bricks);
+    await_results();
+    await_sweeper("after the hits", taken);
+
+    // With evict_ready low, two victims fill the eviction path east of the
+    // slice's buffer, so no brick that the sweeper evicts can be read and
+    // return to the pool. Misses into sets with an invalid way must still get
+    // the four free bricks and the reserved one.
+    evict_stop = 1;
+    for (int a = 4; a < 6; a++) begin
+      queue_pixels(aimed_random(view, policy_brick(PATH_SET, a), dice.below(8)), no_return());
+      await_results();
+    end
+    repeat (BURST_MISSES)
+      queue_pixels(aimed_random(view, filler_brick(filler++), dice.below(8)), no_return());
+    repeat (3000)
+      @(posedge clk);
+    owed = expected.size() + source_queue.size() + int'(offering);
+    $display("victim: %0d of %0d misses into sets with an invalid way served with evict_ready low",
+             BURST_MISSES - owed, BURST_MISSES);
+    if (BURST_MISSES - owed < BURST_ALLOWED)
+      fail($sformatf("slice 0 served only %0d of %0d misses into sets with an invalid way with evict_ready low, at least %0d expected from its free bricks and reserved brick",
+                     BURST_MISSES - owed, BURST_MISSES, BURST_ALLOWED));
+    evict_stop = 0;
+    policy_watch = 0;
+    finish_traffic();
+  endtask
+
+  // =========================================================================
   // Run: geometry
   // =========================================================================
 
@@ -2728,6 +2939,7 @@ module vfu_tb;
       "workload":     run_workload();
       "latency":      run_latency();
       "table":        run_table();
+      "victim":       run_victim();
       "geometry":     run_geometry();
       "split":        run_split();
       "flush":        run_flush();
