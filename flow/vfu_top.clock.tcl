@@ -134,26 +134,6 @@ foreach inst $trunk_buffers {
   $inst setPlacementStatus PLACED
 }
 
-# In revision B the builder hung the clock pin of u_slice4 on a leaf buffer
-# 115 um down a branch of the west tap's shared net. Routed, that branch gave
-# the leaf's input a slew of 161 ps, and the pin was clocked 45 ps after the
-# other slices' (run revb-3). A leaf buffer that drives a slice's clock pin
-# alone is therefore moved beside its own driver, so that it drives the long
-# wire by itself.
-if {$revision eq "b"} {
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set net [[$inst findITerm clk] getNet]
-    if {[llength [$net getITerms]] != 2} continue
-    set leaf [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$leaf getMaster] getName]]} continue
-    set driver [[[$leaf findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    $leaf setLocation {*}[[$driver getInst] getLocation]
-    puts "clock slices: [$leaf getName] of [$inst getName] moved beside [[$driver getInst] getName]"
-  }
-}
-
 # ===========================================================================
 # Tap balance
 # ===========================================================================
@@ -250,6 +230,33 @@ for {set round 0} {$round < 12} {incr round} {
     incr padded
   }
   if {!$padded} break
+  estimate_parasitics -placement
+}
+
+# In revision B the builder hung the clock pin of u_slice4 on a leaf buffer
+# 115 um down a branch of the west tap's shared net. Routed, that branch gave
+# the leaf's input a slew of 161 ps, and the pin was clocked 45 ps after the
+# other slices' (run revb-3). Each slice's leaf buffer that drives its clock
+# pin alone is therefore moved beside its own driver, to drive the long wire
+# by itself, and every slice clock pin gets a buffer of its own beside it,
+# so that the slew at the pin stays sharp.
+if {$revision eq "b"} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    set leaf [[$net getFirstOutput] getInst]
+    set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {[llength [$net getITerms]] == 2 && [string match BUF* [[$leaf getMaster] getName]] && $driver ne "NULL"} {
+      $leaf setLocation {*}[[$driver getInst] getLocation]
+      puts "clock slices: [$leaf getName] of [$inst getName] moved beside [[$driver getInst] getName]"
+    }
+    pad_pin $iterm "[$inst getName]_clock_pin"
+    set box    [$iterm getBBox]
+    set buffer [$block findInst "[$inst getName]_clock_pin_buffer"]
+    $buffer setLocation [expr {[$box xMin] - [[$buffer getMaster] getWidth]}] \
+      [expr {round($core_margin * $dbu) + round(([$box yMin] - $core_margin * $dbu) / ($row_height * $dbu)) * round($row_height * $dbu)}]
+  }
   estimate_parasitics -placement
 }
 

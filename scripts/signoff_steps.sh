@@ -21,7 +21,7 @@ b_top=build/revb/vfu_top
 # Steps
 # ===========================================================================
 
-# Revision B's layout starts from revision A's scan netlists and placement,
+# Revision B's layout starts from revision A's final netlists and placement,
 # so the layouts are built in order, each at a fixed thread count.
 build_steps=(
   "build-a         make THREADS=$threads slice-gds slice-views top-gds"
