@@ -6,6 +6,10 @@
 include = ["signoff/vfu_top.limits.toml", "signoff/coverage.toml", "signoff/vfu_top.common.toml"]
 design  = "design.json"
 
+# Twice the tools' time-outs, since this whole run shares the machine with
+# layout runs and continuous integration
+patience = 2
+
 [files]
 synth = "build/vfu_top/1_synth.v"
 def   = "build/revb/vfu_top/9_final.def"
