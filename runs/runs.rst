@@ -65,6 +65,14 @@ sign-off  vfu_slice    sign-off   see record       n/a                see r. n/a
 revb-2    vfu_top      route      -83.4            -5,364             +2.6   3 edges  0     see record       revision B, taps unpadded
 revb-2    vfu_top      repair     +8.0             0                  +5.6   n/a      0     see record       revision B, three rounds
 sign-off  vfu_slice    sign-off   +5.4             n/a                +8.3   n/a      0     10,449           commit 8eaaa3a, whole run, SIGNOFF PASS
+sign-off  vfu_top      sign-off   +2.6             n/a                +1.4   n/a      0     see record       grid-1 layout, whole run, SIGNOFF PASS
+timer-2   both         sign-off   see record       n/a                see r. n/a      n/a   n/a              route-2 slice and grid-1 top, flow timer against sign-off
+sign-off  vfu_slice    sign-off   n/a              n/a                n/a    n/a      n/a   see record       revb-1 slice, whole, frozen logic failed, stopped
+revb-3    vfu_slice    placement  +14.4            0                  n/a    n/a      n/a   21,370 (design)  commit 9843a5d, revision B from A's final netlist
+revb-3    vfu_slice    repair     -0.3             -1                 -0.7   n/a      0     22,224 (design)  commit 9843a5d, revision B
+sign-off  vfu_slice    sign-off   +17.7            n/a                +5.5   n/a      0     10,280           revb-3 slice, whole run, SIGNOFF PASS
+revb-3    vfu_top      route      -52.5            -4,025             +1.6   2,565    0     see record       commit 15afaad, revision B
+revb-3    vfu_top      repair     +8.0             0                  +3.0   n/a      0     see record       commit 15afaad, revision B, three rounds
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,
@@ -75,4 +83,5 @@ The records of these runs are in this folder: ``synth_1.rst``,
 ``route_3.rst``, ``mutants_slice_2.rst``, ``signoff_top_2.rst``,
 ``route_4_top.rst``, ``checks_2.rst``, ``signoff_top_3.rst``,
 ``mutants_slice_3.rst``, ``signoff_slice_3.rst``, ``signoff_slice_4.rst``,
-``revb_1.rst``, ``grid_1.rst``, ``flat_3.rst``, ``timer_1.rst``, ``skew_1.rst``, ``signoff_slice_5.rst``, ``revb_2.rst``, ``signoff_slice_6.rst``, ``checks_3.rst`` and ``signoff_top_4.rst``.
+``revb_1.rst``, ``grid_1.rst``, ``flat_3.rst``, ``timer_1.rst``, ``skew_1.rst``, ``signoff_slice_5.rst``, ``revb_2.rst``, ``signoff_slice_6.rst``, ``checks_3.rst``, ``signoff_top_4.rst``, ``timer_2.rst``, ``revb_3.rst``
+and ``signoff_slice_revb_2.rst``.

@@ -3,9 +3,9 @@
 .. Flow timer against sign-off on both final layouts
 .. ===========================================================================
 
-======================================================
+=====================================================
 Run timer-2: flow timer against sign-off, both levels
-======================================================
+=====================================================
 
 Run timer-1 found that the flow's timer counts an output budget from the
 reference register's capture-side arrival with the reconvergence credit,
