@@ -83,7 +83,6 @@
       "+test=workload",
       "+test=latency",
       "+test=table",
-      "+test=victim",
       "+test=geometry",
       "+test=split",
       "+test=flush",

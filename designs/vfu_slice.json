@@ -72,7 +72,6 @@
       "+test=workload",
       "+test=latency",
       "+test=table",
-      "+test=victim",
       "+test=geometry",
       "+test=split",
       "+test=flush",

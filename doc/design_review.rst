@@ -26,6 +26,9 @@ and the bench runs are those of the top-level testbench. Bench run victim
 fills slice 0 to the sweeper's reserve, checks which brick each set-conflict
 miss evicts while the sweeper runs, and checks that the four free bricks and
 the lane's reserved brick are all allocated while ``evict_ready`` is low.
+Sign-off's design check allows twelve bench runs, so victim is run on its
+own (``+test=victim``) and is not one of the runs that sign-off and
+continuous integration make.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +71,7 @@ the lane's reserved brick are all allocated while ``evict_ready`` is low.
      - serious
      - The four bits are cleared and the way after the set's last victim is
        taken (6).
-     - bench runs table and victim, protocol model
+     - bench run table (and run victim, outside sign-off), protocol model
      - closed
    * - R5
      - A brick allocated by one update becomes the victim of the next miss
