@@ -670,6 +670,9 @@ Repair                     sizing, buffers,     sizing and buffers   only buffer
 Top core chain order       from placement       revision A's, kept   same scan chains
 Top placement start        none                 revision A's final   its own placement overflowed
                                                 placement, scaled    global routing (run revb-1)
+Slice clock pins of the    on the tree's        leaf beside its      a long shared branch clocked
+top                        leaves               driver, own buffer   u_slice4 45 ps late (run
+                                                beside the pin       revb-3)
 Record strips of the top   8.0 um               9.5 um               record pins 12% closer, same
                                                                      register density (run revb-1)
 ========================== ==================== ==================== ==============================
