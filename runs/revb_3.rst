@@ -111,4 +111,4 @@ comparison, scan shift and equivalence passed.
    vfu_top func FF port registers of both levels (judged): 32480 pins, 349.5 to 402.3 ps, worst 31.3 ps from the mean
    compare_pins: PASS  west, east and south pins match, north pins keep their order
 
-The top's whole sign-off run is recorded in sign-off-top-revb-1.
+The top's whole sign-off runs are recorded in sign-off-top-revb-1 and -2.
