@@ -30,6 +30,25 @@ if {$revision eq "b"} {
   set before [llength [$block getInsts]]
   remove_buffers
   puts "Buffers of revision A taken out: [expr {$before - [llength [$block getInsts]]}]"
+
+  # Outputs that one constant drove through buffers of their own now share
+  # a net, and the level above would join its nets through this block, so
+  # each such port past the first gets a buffer of its own again
+  set restored 0
+  foreach net [$block getNets] {
+    set ports [$net getBTerms]
+    if {[llength $ports] < 2} continue
+    foreach port [lrange $ports 1 end] {
+      set port_net [odb::dbNet_create $block "port_net_$restored"]
+      $port disconnect
+      $port connect $port_net
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "port_buffer_$restored"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      incr restored
+    }
+  }
+  puts "Ports given their own buffer again: $restored"
 }
 
 read_sdc constraints/$level.func.sdc
