@@ -515,10 +515,12 @@ closed, and their rows say by which run.
        of its slice failed the frozen-netlist check. The slice passes its
        whole run (setup +17.7 ps, hold +5.5 ps, IR drop 0.72% and 0.78%,
        frozen logic unchanged). The top's project checks (clock arrival,
-       equivalence, flat timing, scan shift, pins and hand-off) pass, and
-       its whole sign-off run had not ended when this was written, so
-       revision B is not signed off.
-     - revb-3, sign-off-slice-revb-2
+       equivalence, flat timing, scan shift, pins and hand-off) pass, but
+       its whole sign-off run failed LVS with 104 shorts: 72 constant slice
+       outputs shared one tie net once revision A's buffers were taken
+       out. The flow is mended, and both levels must be rebuilt and run
+       whole again, so revision B is not signed off.
+     - revb-3, sign-off-slice-revb-2, sign-off-top-revb-2
    * - Revision B in continuous integration
      - Continuous integration builds revision A only. Revision B is built
        with ``make REVISION=b`` after revision A.

@@ -74,7 +74,7 @@ sign-off  vfu_slice    sign-off   +17.7            n/a                +5.5   n/a
 revb-3    vfu_top      route      -52.5            -4,025             +1.6   2,565    0     see record       commit 15afaad, revision B
 revb-3    vfu_top      repair     +8.0             0                  +3.0   n/a      0     see record       commit 15afaad, revision B, three rounds
 sign-off  vfu_top      sign-off   n/a              n/a                n/a    n/a      n/a   see record       revb-3 top, whole, 13 bench runs failed design, stopped
-sign-off  vfu_top      sign-off   see record       n/a                see r. n/a      n/a   see record       revb-3 top, whole run, not ended when recorded
+sign-off  vfu_top      sign-off   see record       n/a                see r. n/a      n/a   see record       revb-3 top, whole, LVS failed (104 shorts)
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,

@@ -30,9 +30,8 @@ run on its own.
 2. Run sign-off-top-revb-2
 ==========================
 
-The second run (configuration of commit e1bb78a) started at 18:52 and had
-not ended when this record was written, 50 minutes in. The checks below had
-passed by then.
+The second run (configuration of commit e1bb78a) started at 18:52. By
+20:10 the checks below had reported, and its LVS check failed.
 
 .. code-block:: text
 
@@ -42,7 +41,24 @@ passed by then.
    PASS  frozen       3 of 3 items passed, 1198 s
    PASS  rtl          7 of 7 items passed, 2334 s
    PASS  gatesim      24 of 24 items passed, 2660 s
+   PASS  mutants      2 of 2 items passed, 3211 s
+   FAIL  lvs          6 of 7 items passed, 3683 s
+         fail shorts: 104 shorts: _023455_ to _023457_ to _023459_ to _023461_,
+         _021073_ to _021075_ to _021077_ to _021079_, ... and 99 more
 
-Its timing, electrical, power, IR, DRC, LVS, routing, levels and record
-checks had not reported, so revision B's top is not signed off by this
-record.
+The shorted nets join one slice's constant outputs to the next slice's
+unread inputs, ``u_slice1``'s ``credit_out[1]``, ``[3]``, ``[5]`` and
+``[7]`` to ``u_slice0``'s ``credit_in`` for the first group. Revision A's
+slice drove each such output from its tie cell through a buffer of its
+own. Revision B took every buffer out of revision A's netlist, so 72 of the
+slice's outputs came to share the tie net (``assign credit_out[3] =
+credit_out[1]`` in its netlist), and its router joined their pins with M5
+stubs at x = 260.76 um inside ``u_slice1``. The slice's own LVS passes,
+because the four pins are one net there. At the top they are four nets,
+which the slice's metal shorts.
+
+The fix (commit 5e2f56f) gives each such port its buffer back after the
+buffers are taken out. A scratch build of revision B's slice to placement
+gave each of the 72 ports a net of its own. Revision B's slice and top have
+not been rebuilt with it, so both need new layouts and whole runs, and the
+rest of this run describes a layout that will be replaced.
