@@ -26,29 +26,22 @@ if {$revision eq "b"} {
 
   # Revision A's clock tree and its repair and port buffers are taken out,
   # because this die needs its own. The logic that repair rebuilt in
-  # revision A stays as it is.
-  set before [llength [$block getInsts]]
-  remove_buffers
-  puts "Buffers of revision A taken out: [expr {$before - [llength [$block getInsts]]}]"
-
-  # Outputs that one constant drove through buffers of their own now share
-  # a net, and the level above would join its nets through this block, so
-  # each such port past the first gets a buffer of its own again
-  set restored 0
-  foreach net [$block getNets] {
-    set ports [$net getBTerms]
-    if {[llength $ports] < 2} continue
-    foreach port [lrange $ports 1 end] {
-      set port_net [odb::dbNet_create $block "port_net_$restored"]
-      $port disconnect
-      $port connect $port_net
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "port_buffer_$restored"]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
-      incr restored
-    }
+  # revision A stays as it is. Buffers fed by a tie cell stay too: each
+  # gives a constant output its own net, and without them the outputs
+  # would share one net, which the level above joins its nets through.
+  set buffers {}
+  foreach inst [$block getInsts] {
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    if {$cell eq "" || ![get_property [lindex $cell 0] is_buffer]} continue
+    set source [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$source ne "NULL" && [string match TIE* [[[$source getInst] getMaster] getName]]} continue
+    lappend buffers [$inst getName]
   }
-  puts "Ports given their own buffer again: $restored"
+  set before [llength [$block getInsts]]
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+  puts "Buffers of revision A taken out: [expr {$before - [llength [$block getInsts]]}] of [llength $buffers]"
 }
 
 read_sdc constraints/$level.func.sdc
