@@ -518,8 +518,10 @@ closed, and their rows say by which run.
        equivalence, flat timing, scan shift, pins and hand-off) pass, but
        its whole sign-off run failed LVS with 104 shorts: 72 constant slice
        outputs shared one tie net once revision A's buffers were taken
-       out. The flow is mended, and both levels must be rebuilt and run
-       whole again, so revision B is not signed off.
+       out. The flow now keeps revision A's tie-fed buffers, and the
+       slice rebuilt with it passes the frozen check but misses setup by
+       0.6 ps at one payload bank input (run revb-4). Both levels must be
+       closed and run whole again, so revision B is not signed off.
      - revb-3, sign-off-slice-revb-2, sign-off-top-revb-2
    * - Revision B in continuous integration
      - Continuous integration builds revision A only. Revision B is built

@@ -75,6 +75,8 @@ revb-3    vfu_top      route      -52.5            -4,025             +1.6   2,5
 revb-3    vfu_top      repair     +8.0             0                  +3.0   n/a      0     see record       commit 15afaad, revision B, three rounds
 sign-off  vfu_top      sign-off   n/a              n/a                n/a    n/a      n/a   see record       revb-3 top, whole, 13 bench runs failed design, stopped
 sign-off  vfu_top      sign-off   see record       n/a                see r. n/a      n/a   see record       revb-3 top, whole, LVS failed (104 shorts)
+sign-off  vfu_slice    sign-off   -0.6             n/a                +6.9   n/a      n/a   see record       revb-4 slice, slack, electrical, frozen only
+revb-4    vfu_top      repair     +7.0             0                  +5.2   n/a      0     see record       commit 47d5d55, revision B, three rounds
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,
@@ -86,4 +88,4 @@ The records of these runs are in this folder: ``synth_1.rst``,
 ``route_4_top.rst``, ``checks_2.rst``, ``signoff_top_3.rst``,
 ``mutants_slice_3.rst``, ``signoff_slice_3.rst``, ``signoff_slice_4.rst``,
 ``revb_1.rst``, ``grid_1.rst``, ``flat_3.rst``, ``timer_1.rst``, ``skew_1.rst``, ``signoff_slice_5.rst``, ``revb_2.rst``, ``signoff_slice_6.rst``, ``checks_3.rst``, ``signoff_top_4.rst``, ``timer_2.rst``, ``revb_3.rst``
-``signoff_slice_revb_2.rst`` and ``signoff_top_revb.rst``.
+``signoff_slice_revb_2.rst``, ``signoff_top_revb.rst`` and ``revb_4.rst``.
