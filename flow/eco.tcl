@@ -166,7 +166,7 @@ foreach net [$block getNets] {
 
 set setup_margin [expr {$eco_setup_margin ? [list -setup_margin $eco_setup_margin] : {}}]
 global_route -start_incremental
-if {$eco_budgets_extracted} {
+if {$eco_trim_hold} {
   trim_hold_padding
 }
 restore_port_buffers

@@ -32,3 +32,10 @@ set layer_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 # placement (run route-3).
 set eco_budgets_extracted  0
 set eco_setup_margin       0
+
+# Revision B's hold buffers come from its own repairs on estimated wires,
+# and on extracted wires some payload bank inputs keep 50 ps of hold while
+# the same path misses setup (run revb-5), so its routed repair takes out
+# surplus hold buffers as the top's does. Revision A's slice keeps the
+# repair that its signed-off layout was built with.
+set eco_trim_hold          [expr {$revision eq "b"}]

@@ -34,3 +34,4 @@ set layer_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # covers the 6 ps by which sign-off read the input ports worse (run route-4).
 set eco_budgets_extracted  1
 set eco_setup_margin       8
+set eco_trim_hold          1
