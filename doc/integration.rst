@@ -27,7 +27,7 @@ The views of a revision are written by ``make handoff REVISION=a`` or
 ``make handoff REVISION=b`` into ``build/handoff/a/vfu_top`` or
 ``build/handoff/b/vfu_top``. They are taken from the final layout where the
 flow left it. For revision A that is the top of run grid-1, and for
-revision B the top of run revb-3, which holds the slice of the same run. A
+revision B the top of run revb-5, which holds the slice of the same run. A
 missing layout stops the target rather than starting a layout run. The
 files are listed below.
 
@@ -91,7 +91,7 @@ mode, and each timing model inside a wrapper with the top's ports, clocked
 from the budget reference. ``make handoff-check-bad`` gives it a folder
 whose fast model is cut short and one without the typical parasitics, and
 must fail on both. Revision B's folder was built and read back on the
-revb-3 layout, and every view passed (run revb-3). The readback of revision
+revb-5 layout, and every view passed (run revb-5). The readback of revision
 A's folder is not yet kept in a run record.
 
 2. Outline and pins
@@ -102,7 +102,7 @@ A's folder is not yet kept in a run record.
 
 The outlines of the two revisions are listed below, with the run that made
 the top's layout. The slice is that of run route-2 in revision A and that
-of run revb-1 in revision B. Revision B keeps the width and the south edge
+of run revb-5 in revision B. Revision B keeps the width and the south edge
 and lowers the north edge by 24.84 um. Both outlines are derived in the
 specification, sections 10.1 and 10.6.
 
@@ -110,7 +110,7 @@ specification, sections 10.1 and 10.6.
 Revision   Die                    Area             Layout
 ========== ====================== ================ ==========
 A          901.692 x 409.860 um   369,567 um2      grid-1
-B          901.692 x 385.020 um   347,169 um2      revb-3
+B          901.692 x 385.020 um   347,169 um2      revb-5
 ========== ====================== ================ ==========
 
 2.2 Signal pins
@@ -135,10 +135,9 @@ The two pin lists were compared name by name. The 596 pins of the west,
 east and south edges keep their layer and coordinates exactly in revision
 B. The 131 north pins keep their layer, their x coordinates and their
 order, and move down with the edge by 24.84 um, from y = 409.610 um to
-y = 384.770 um. Runs revb-1, revb-2 and revb-3 found the same with
-``make compare-pins`` on the final DEFs. The pin list in revision B's
-folder was rebuilt on the revb-3 layout, and this comparison was made on
-the revb-2 layout's list.
+y = 384.770 um. Runs revb-1 to revb-3 and revb-5 found the same with
+``make compare-pins`` on the final DEFs. The name-by-name comparison of
+the pin lists was made on the revb-2 layout's list.
 
 2.3 Layers and supply
 ---------------------
@@ -218,8 +217,8 @@ Revision Clock    Layout   Reference clock pin
 ======== ======== ======== =========================================================================
 A        ``clk``  grid-1   ``u_front.g_pixel[0].u_lift.u_ray.g_axis[1].partial_q[100]$_DFFE_PP_/CLK``
 A        ``hclk`` grid-1   ``u_regfile.data_word[0]$_DFFE_PP_/CLK``
-B        ``clk``  revb-3   ``u_front.evidence[402]$_DFFE_PP_/CLK``
-B        ``hclk`` revb-3   ``u_regfile.free_step[3]$_DFFE_PP_/CLK``
+B        ``clk``  revb-5   ``u_front.evidence[42]$_DFFE_PP_/CLK``
+B        ``hclk`` revb-5   ``u_regfile.free_class[2]$_DFFE_PP_/CLK``
 ======== ======== ======== =========================================================================
 
 The SoC's clock tree should therefore treat the ``clk`` and ``hclk`` pins
@@ -240,9 +239,9 @@ port has its own buffer at the boundary.
 
 With these budgets revision A's top meets setup by 2.6 ps and hold by
 1.4 ps at sign-off in both modes (run grid-1). Revision B's top of run
-revb-3 meets setup by 8.0 ps at SS and hold by 3.0 ps at FF in the flow's
-own timer, and flat timing across both levels meets setup by 5.6 ps and
-hold by 3.0 ps (run revb-3). Its sign-off timing is read by its whole run,
+revb-5 meets setup by 8.1 ps at SS and hold by 4.0 ps at FF in the flow's
+own timer, and flat timing across both levels meets setup by 2.9 ps and
+hold by 4.0 ps (run revb-5). Its sign-off timing is read by its whole run,
 which had not ended when this was written.
 
 4. Clocks
@@ -251,8 +250,8 @@ which had not ended when this was written.
 The two clocks are asynchronous, and every crossing between them lies
 inside the block. Their pins are listed below. The capacitance and the
 largest input transition that the model accepts are read from revision A's
-slow timing model (grid-1 layout). Revision B's ``hclk`` pin has 6.25 fF
-in its slow model (revb-3 layout).
+slow timing model (grid-1 layout). Revision B's ``hclk`` pin has 8.00 fF
+in its slow model (revb-5 layout).
 
 ========== ================================ ===== ========= ======= ============== ========== ==========
 Pin        Place                            Layer Function  Shift   Uncertainty,   Pin cap.   Largest
@@ -279,7 +278,7 @@ run skew-1) are listed below, midway between early and late arrival at
 the pin, in the functional mode. The shift mode gives the same figures.
 Each slice's own registers follow its clock pin by its insertion delay,
 about 219 ps at SS and 145 ps at FF. Revision B's figures are those of its
-revb-3 layout, where the group of both levels is judged as well, and every
+revb-5 layout, where the group of both levels is judged as well, and every
 slice clock pin has a buffer of its own beside it.
 
 ============================================ ======== =================== =================== ========
@@ -288,9 +287,9 @@ Group                                        Revision SS, mean and skew   FF, me
 Port registers of the top                    A        577.9 ps, 20.4 ps   390.1 ps, 24.1 ps   skew-1
 Slice clock pins                             A        350.7 ps, 33.4 ps   242.1 ps, 25.7 ps   skew-1
 Port registers of the slices                 A        569.4 ps, 56.0 ps   387.5 ps, 45.1 ps   skew-1
-Port registers of the top                    B        552.3 ps, 23.0 ps   377.9 ps, 25.5 ps   revb-3
-Slice clock pins                             B        339.4 ps, 34.5 ps   235.1 ps, 37.1 ps   revb-3
-Port registers of both levels                B        542.0 ps, 57.6 ps   370.9 ps, 52.8 ps   revb-3
+Port registers of the top                    B        560.2 ps, 32.6 ps   380.6 ps, 24.3 ps   revb-5
+Slice clock pins                             B        326.3 ps, 27.7 ps   226.8 ps, 13.1 ps   revb-5
+Port registers of both levels                B        548.2 ps, 54.9 ps   372.7 ps, 36.1 ps   revb-5
 ``clk`` at the budget reference register     A        578.6 ps            390.2 ps            flat-3
 ``hclk`` at the budget reference register    A        88.0 ps             53.4 ps             flat-3
 ============================================ ======== =================== =================== ========
@@ -370,12 +369,12 @@ Bits         Clock     Chain
 The project's scan check shifted through all 40 chains, 128,994 flops, on
 the routed netlists of run route-1 (run checks-1). It has no record on the
 grid-1 layout. Revision B keeps revision A's chains and their order (runs
-revb-1 and revb-3), and the same check shifted through all 40 chains,
-128,994 flops, on its revb-3 layout (run revb-3). In the shift mode the top met setup by 166.5 ps at SS
+revb-1, revb-3 and revb-5), and the same check shifted through all 40
+chains, 128,994 flops, on its revb-5 layout (run revb-5). In the shift mode the top met setup by 166.5 ps at SS
 at sign-off (run sign-off-top-3), and flat timing met setup by 149.9 ps at
 SS and hold by 1.0 ps at FF (run flat-3). Revision B's flat timing in the
-shift mode met setup by 229.6 ps at SS and hold by 3.0 ps at FF (run
-revb-3).
+shift mode met setup by 198.3 ps at SS and hold by 4.0 ps at FF (run
+revb-5).
 
 7. Power
 ========
@@ -397,7 +396,7 @@ Slice, on the workload                          93.6 mW            sign-off-slic
 Top's own cells, slices not counted             35.2 mW            sign-off-top-2 (route-2 layout)
 Whole block, revision A                         783.6 mW           sign-off-top-3 (route-4 layout)
 Whole block, revision A, grid-1 layout          783.6 mW           sign-off-top-4 (whole run)
-Slice, revision B, on the workload              94.0 mW            sign-off-slice-revb-2
+Slice, revision B, on the workload              94.1 mW            sign-off-slice-revb-3
 Whole block, revision B                         not measured       none
 =============================================== ================== ================================
 
@@ -425,8 +424,8 @@ Sum                   3%       1.73%              1.79%
 Before run grid-1 aligned the M7 pairs with the slices' centre lines, the
 top's drop was 2.06% on VDD and 2.11% on VSS (run sign-off-top-3). The
 top's drop is set by the via array and the short M6 stub at each slice's
-centre, about 3 mA each. Revision B's slice drops 0.72% on VDD and 0.78%
-on VSS (run sign-off-slice-revb-2). Its top's drop is read by the top's
+centre, about 3 mA each. Revision B's slice drops 0.72% on VDD and 0.74%
+on VSS (run sign-off-slice-revb-3). Its top's drop is read by the top's
 whole run, which had not ended when this was written.
 
 8. Throughput
@@ -498,8 +497,8 @@ closed, and their rows say by which run.
      - The overview lists a miss of 13.0 ps on ``res_tready``, which is
        fixed. Counted from the top's own reference register, flat hold is
        +1.0 ps and every session passes. Revision B's flat timing passes
-       too, with setup +5.6 ps at SS and hold +3.0 ps at FF.
-     - flat-3, revb-3
+       too, with setup +2.9 ps at SS and hold +4.0 ps at FF.
+     - flat-3, revb-5
    * - CPU time of the testbench
      - The twelve runs took 34.6 s before the checks of rows R22, R23 and
        R25 were added, and 73.1 s and 91.8 s with them on a loaded machine,
@@ -511,18 +510,15 @@ closed, and their rows say by which run.
        review, row R25).
      - testbench of commit 8eaaa3a, sign-off-top-4
    * - Revision B
-     - Rebuilt from revision A's final netlists, since the first whole run
-       of its slice failed the frozen-netlist check. The slice passes its
-       whole run (setup +17.7 ps, hold +5.5 ps, IR drop 0.72% and 0.78%,
-       frozen logic unchanged). The top's project checks (clock arrival,
-       equivalence, flat timing, scan shift, pins and hand-off) pass, but
-       its whole sign-off run failed LVS with 104 shorts: 72 constant slice
-       outputs shared one tie net once revision A's buffers were taken
-       out. The flow now keeps revision A's tie-fed buffers, and the
-       slice rebuilt with it passes the frozen check but misses setup by
-       0.6 ps at one payload bank input (run revb-4). Both levels must be
-       closed and run whole again, so revision B is not signed off.
-     - revb-3, sign-off-slice-revb-2, sign-off-top-revb-2
+     - Rebuilt from revision A's final netlists with buffering and sizing
+       only. The slice of run revb-5 passes its whole run (setup +7.9 ps,
+       hold +6.9 ps, IR drop 0.72% and 0.74%, frozen logic unchanged, the
+       workload at 0.8266 pixels per lane cycle and latency 27 in the
+       gate-level runs). The top's project checks (clock arrival,
+       equivalence, flat timing, scan shift, pins and hand-off) pass on
+       the revb-5 layout. The top's whole run on it had not ended when
+       this was written, so revision B is not signed off.
+     - revb-5, sign-off-slice-revb-3, sign-off-top-revb-3
    * - Revision B in continuous integration
      - Continuous integration builds revision A only. Revision B is built
        with ``make REVISION=b`` after revision A.

@@ -675,6 +675,9 @@ top                        leaves               driver, own buffer   u_slice4 45
                                                 beside the pin       revb-3)
 Record strips of the top   8.0 um               9.5 um               record pins 12% closer, same
                                                                      register density (run revb-1)
+Slice routed repair        keeps hold buffers   takes out surplus    a payload bank input kept 54 ps
+                                                hold buffers         of hold and missed setup by
+                                                                     0.6 ps (run revb-5)
 ========================== ==================== ==================== ==============================
 
 Each revision's sign-off configuration holds a goal on its die area

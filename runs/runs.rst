@@ -77,6 +77,9 @@ sign-off  vfu_top      sign-off   n/a              n/a                n/a    n/a
 sign-off  vfu_top      sign-off   see record       n/a                see r. n/a      n/a   see record       revb-3 top, whole, LVS failed (104 shorts)
 sign-off  vfu_slice    sign-off   -0.6             n/a                +6.9   n/a      n/a   see record       revb-4 slice, slack, electrical, frozen only
 revb-4    vfu_top      repair     +7.0             0                  +5.2   n/a      0     see record       commit 47d5d55, revision B, three rounds
+revb-5    vfu_slice    repair     -8.2             -1,379             -2.4   n/a      0     22,275 (design)  commit 726bde7, revision B, flow reads outputs late
+sign-off  vfu_slice    sign-off   +7.9             n/a                +6.9   n/a      0     10,330           revb-5 slice, whole run, SIGNOFF PASS
+revb-5    vfu_top      repair     +8.1             0                  +4.0   n/a      0     see record       commit 726bde7, revision B, three rounds
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,
@@ -87,5 +90,6 @@ The records of these runs are in this folder: ``synth_1.rst``,
 ``route_3.rst``, ``mutants_slice_2.rst``, ``signoff_top_2.rst``,
 ``route_4_top.rst``, ``checks_2.rst``, ``signoff_top_3.rst``,
 ``mutants_slice_3.rst``, ``signoff_slice_3.rst``, ``signoff_slice_4.rst``,
-``revb_1.rst``, ``grid_1.rst``, ``flat_3.rst``, ``timer_1.rst``, ``skew_1.rst``, ``signoff_slice_5.rst``, ``revb_2.rst``, ``signoff_slice_6.rst``, ``checks_3.rst``, ``signoff_top_4.rst``, ``timer_2.rst``, ``revb_3.rst``
-``signoff_slice_revb_2.rst``, ``signoff_top_revb.rst`` and ``revb_4.rst``.
+``revb_1.rst``, ``grid_1.rst``, ``flat_3.rst``, ``timer_1.rst``, ``skew_1.rst``, ``signoff_slice_5.rst``, ``revb_2.rst``, ``signoff_slice_6.rst``, ``checks_3.rst``, ``signoff_top_4.rst``, ``timer_2.rst``, ``revb_3.rst``,
+``signoff_slice_revb_2.rst``, ``signoff_top_revb.rst``, ``revb_4.rst``,
+``revb_5.rst`` and ``signoff_slice_revb_3.rst``.

@@ -25,18 +25,18 @@ vfu_slice_revb,bench_latency_cycles,27
 vfu_slice_revb,bench_pixels_per_lane_cycle,0.8266
 vfu_slice_revb,bench_split_rate,0.2961
 vfu_slice_revb,bench_stall_share,0.5865
-vfu_slice_revb,cell_area_um2,10279.6
+vfu_slice_revb,cell_area_um2,10330.3
 vfu_slice_revb,core_area_um2,36014.2
 vfu_slice_revb,die_area_um2,36425.4
 vfu_slice_revb,excepted_endpoints,0
 vfu_slice_revb,exceptions,2
-vfu_slice_revb,hold_slack_ns,0.005525
+vfu_slice_revb,hold_slack_ns,0.006899
 vfu_slice_revb,period_ns,0.6896
-vfu_slice_revb,power_mw,94.0311
-vfu_slice_revb,setup_slack_ns,0.017706
+vfu_slice_revb,power_mw,94.052
+vfu_slice_revb,setup_slack_ns,0.00792
 vfu_slice_revb,synth_cells,45591
 vfu_slice_revb,timed_endpoints,64174
-vfu_slice_revb,wire_length_um,792823
+vfu_slice_revb,wire_length_um,790922
 vfu_top,bench_allocation_rate,0.0821
 vfu_top,bench_cycles,72314
 vfu_top,bench_evicted_bricks,3781
