@@ -2349,6 +2349,12 @@ module vfu_tb;
     queue_header(view, 9);
     queue_random_pixels(view, 100, 256, 40 * 256, 32, 16);
     finish_traffic();
+
+    // The victim run needs the empty map and full pool of a core reset
+    $display("core_reset: victim choice after a core reset");
+    pulse_core_reset(CORE_RESET_CYCLES);
+    await_ready();
+    run_victim();
   endtask
 
   // =========================================================================
