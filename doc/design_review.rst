@@ -22,13 +22,12 @@ A row marked closed is covered by bench runs that pass in the function step
 of continuous integration, or by the first synthesis for R10.
 
 The findings are listed below. Section numbers refer to the specification,
-and the bench runs are those of the top-level testbench. Bench run victim
-fills slice 0 to the sweeper's reserve, checks which brick each set-conflict
-miss evicts while the sweeper runs, and checks that the four free bricks and
-the lane's reserved brick are all allocated while ``evict_ready`` is low.
-Sign-off's design check allows twelve bench runs, so victim is run on its
-own (``+test=victim``) and is not one of the runs that sign-off and
-continuous integration make.
+and the bench runs are those of the top-level testbench. After its last
+core reset, bench run core_reset fills slice 0 to the sweeper's reserve,
+checks which brick each set-conflict miss evicts while the sweeper runs,
+and checks that the four free bricks and the lane's reserved brick are all
+allocated while ``evict_ready`` is low. The same sequence runs alone as
+``+test=victim``, which is not one of the twelve listed runs.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +70,7 @@ continuous integration make.
      - serious
      - The four bits are cleared and the way after the set's last victim is
        taken (6).
-     - bench run table (and run victim, outside sign-off), protocol model
+     - bench runs table and core_reset, protocol model
      - closed
    * - R5
      - A brick allocated by one update becomes the victim of the next miss
