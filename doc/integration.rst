@@ -425,8 +425,11 @@ Before run grid-1 aligned the M7 pairs with the slices' centre lines, the
 top's drop was 2.06% on VDD and 2.11% on VSS (run sign-off-top-3). The
 top's drop is set by the via array and the short M6 stub at each slice's
 centre, about 3 mA each. Revision B's slice drops 0.72% on VDD and 0.74%
-on VSS (run sign-off-slice-revb-3). Its top's drop is read by the top's
-whole run, which had not ended when this was written.
+on VSS (run sign-off-slice-revb-3). Its top drops 1.25% on VDD and 2.19%
+on VSS (run sign-off-top-revb-3), so VSS misses the top's 1.5% share at a
+cluster of clock buffers on the east edge of the channel between
+``u_slice0`` and ``u_slice1``, and the sum on VSS is 2.93%, under 3% but
+not within the shares.
 
 8. Throughput
 =============
@@ -516,8 +519,10 @@ closed, and their rows say by which run.
        workload at 0.8266 pixels per lane cycle and latency 27 in the
        gate-level runs). The top's project checks (clock arrival,
        equivalence, flat timing, scan shift, pins and hand-off) pass on
-       the revb-5 layout. The top's whole run on it had not ended when
-       this was written, so revision B is not signed off.
+       the revb-5 layout. The top's whole run on it passed LVS, DRC,
+       the gate-level runs and timing (setup +13.6 ps, hold +5.1 ps) and
+       failed static IR drop on VSS (2.19% against the 1.5% share), so
+       revision B is not signed off.
      - revb-5, sign-off-slice-revb-3, sign-off-top-revb-3
    * - Revision B in continuous integration
      - Continuous integration builds revision A only. Revision B is built
@@ -525,5 +530,5 @@ closed, and their rows say by which run.
      - none
 
 The figures still to be measured for this datasheet are revision B's
-top-level sign-off timing, power and IR drop, which its top's whole run
-gives.
+block power and its top's IR drop on a layout that passes, which the next
+whole run of its top gives.
