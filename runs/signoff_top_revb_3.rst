@@ -26,7 +26,9 @@ and mutants had passed.
          fail drop/VSS: 2.1941 % (at most 1.5), 15.4 mV at clkbuf_leaf_7_clock_tap_inner_west (258.957, 198.72)
 
 LVS, which failed with 104 shorts on the layout of run revb-3, passes, and
-so do the frozen check, the 24 gate-level runs and DRC. The top meets
+so do the frozen check, the 24 gate-level runs and DRC. In the gate-level
+runs of the routed top the workload printed 0.8266 pixels per lane cycle
+and the latency run 27 cycles, from all four start states. The top meets
 setup by 13.6 ps at SS and hold by 5.1 ps at FF in the ``clk`` group
 (functional mode), above the 5 ps and 3 ps aimed for. The drop on VDD is
 1.25% (8.75 mV, same place), within the top's 1.5% share, and the drop on
