@@ -397,7 +397,7 @@ Top's own cells, slices not counted             35.2 mW            sign-off-top-
 Whole block, revision A                         783.6 mW           sign-off-top-3 (route-4 layout)
 Whole block, revision A, grid-1 layout          783.6 mW           sign-off-top-4 (whole run)
 Slice, revision B, on the workload              94.1 mW            sign-off-slice-revb-3
-Whole block, revision B                         not measured       none
+Whole block, revision B                         788.0 mW           sign-off-top-revb-3
 =============================================== ================== ================================
 
 Run grid-1 rebuilt the top from its power grid stage with the same
@@ -521,8 +521,9 @@ closed, and their rows say by which run.
        equivalence, flat timing, scan shift, pins and hand-off) pass on
        the revb-5 layout. The top's whole run on it passed LVS, DRC,
        the gate-level runs and timing (setup +13.6 ps, hold +5.1 ps) and
-       failed static IR drop on VSS (2.19% against the 1.5% share), so
-       revision B is not signed off.
+       failed static IR drop on VSS (2.19% against the 1.5% share) and the
+       port buffer check on ``scan_out[39]``, so revision B is not signed
+       off.
      - revb-5, sign-off-slice-revb-3, sign-off-top-revb-3
    * - Revision B in continuous integration
      - Continuous integration builds revision A only. Revision B is built
@@ -530,5 +531,5 @@ closed, and their rows say by which run.
      - none
 
 The figures still to be measured for this datasheet are revision B's
-block power and its top's IR drop on a layout that passes, which the next
+top's IR drop and port buffers on a layout that passes, which the next
 whole run of its top gives.

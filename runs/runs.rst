@@ -80,7 +80,7 @@ revb-4    vfu_top      repair     +7.0             0                  +5.2   n/a
 revb-5    vfu_slice    repair     -8.2             -1,379             -2.4   n/a      0     22,275 (design)  commit 726bde7, revision B, flow reads outputs late
 sign-off  vfu_slice    sign-off   +7.9             n/a                +6.9   n/a      0     10,330           revb-5 slice, whole run, SIGNOFF PASS
 revb-5    vfu_top      repair     +8.1             0                  +4.0   n/a      0     see record       commit 726bde7, revision B, three rounds
-sign-off  vfu_top      sign-off   +13.6            n/a                +5.1   n/a      0     see record       revb-5 top, whole run, IR drop on VSS failed
+sign-off  vfu_top      sign-off   +13.6            n/a                +5.1   n/a      0     see record       revb-5 top, whole, IR and port buffer failed
 mutants-4 vfu_slice    bench      n/a              n/a                n/a    n/a      n/a   n/a              commit d1496a9, 30 of 30 mutants caught
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 

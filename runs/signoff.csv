@@ -57,3 +57,23 @@ vfu_top,setup_slack_ns,0.002564
 vfu_top,synth_cells,65194
 vfu_top,timed_endpoints,85522
 vfu_top,wire_length_um,1.05935e+06
+vfu_top_revb,bench_allocation_rate,0.0821
+vfu_top_revb,bench_cycles,72314
+vfu_top_revb,bench_evicted_bricks,3781
+vfu_top_revb,bench_latency_cycles,27
+vfu_top_revb,bench_pixels_per_lane_cycle,0.8266
+vfu_top_revb,bench_split_rate,0.2961
+vfu_top_revb,bench_stall_share,0.5865
+vfu_top_revb,cell_area_um2,13137.4
+vfu_top_revb,core_area_um2,345781
+vfu_top_revb,die_area_um2,347169
+vfu_top_revb,excepted_endpoints,1462
+vfu_top_revb,exceptions,16
+vfu_top_revb,hold_slack_ns,0.005075
+vfu_top_revb,max_delays_ns,5.6896
+vfu_top_revb,period_ns,0.6896
+vfu_top_revb,power_mw,788.048
+vfu_top_revb,setup_slack_ns,0.013642
+vfu_top_revb,synth_cells,65194
+vfu_top_revb,timed_endpoints,85522
+vfu_top_revb,wire_length_um,1.05271e+06
