@@ -191,10 +191,8 @@ Every port, shift mode all but the clocks and resets    all    shift clock   1.0
 ====================== ================================ ====== ============= ====== ======
 
 The scan ports carry no data in the functional mode, where ``scan_en`` and
-``scan_mode`` are 0, so their budget there is small. In the shift mode
-the tester drives and samples every port at a fifth of the 5 ns period. The interface description, section 2.6, gives the scan ports half
-of the shift period on each side, and the constraints, which sign-off
-reads, give the fifth.
+``scan_mode`` are 0, so their budget there is small. In the shift mode the
+tester drives and samples every port at a fifth of the 5 ns period.
 
 ``rst_n`` and ``hresetn`` are asynchronous to both clocks. The wire from
 each pin to the clear inputs of its reset synchronizer is bounded to one
@@ -232,10 +230,9 @@ been examined in this way.
 
 The block was timed with every input, the clock pins included, driven by
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 6 fF, one receiver input
-and about 30 um of wire. The interface description, section 2.6, states
-10 fF. The constraints and sign-off use 6 fF. The neighbouring blocks must
-drive each input at least as strongly, and load each output no more. Every
-port has its own buffer at the boundary.
+and about 30 um of wire. The neighbouring blocks must drive each input at
+least as strongly, and load each output no more. Every port has its own
+buffer at the boundary.
 
 With these budgets revision A's top meets setup by 2.6 ps and hold by
 1.4 ps at sign-off in both modes (run grid-1). Revision B's top of run

@@ -152,13 +152,25 @@ ahb_* inputs                                     south  hclk  1.0 ns
 ahb_hreadyout, ahb_hrdata, ahb_hresp             south  hclk         1.1 ns
 ================================================ ====== ===== ====== =======
 
-Each input is assumed to be driven by ``BUFx4_ASAP7_75t_R`` and each output
-to drive 10 fF, which is one buffer input and about 50 um of wire. Every
-port has its own buffer at the boundary, so a pin loads its driver with one
-buffer input. The scan ports are timed in the shift mode only, with half of
-the 5 ns shift period outside the block on each side. ``rst_n`` and
-``hresetn`` are asynchronous to every clock and reach only the clear inputs
-of their reset synchronizers.
+The scan ports in the functional mode and every port in the shift mode are
+timed with the budgets listed below. The scan ports carry no data in the
+functional mode. In the shift mode the tester drives and samples every port
+at a fifth of the 5 ns shift period.
+
+================================================ ====== ===== ====== =======
+Ports                                            Mode   Clock Input  Output
+================================================ ====== ===== ====== =======
+scan_in, scan_out 37:0                           func   clk   100 ps 100 ps
+scan_in, scan_out 39:38                          func   hclk  100 ps 100 ps
+pix_*, res_*, evict_*, scan_in, scan_out 37:0    shift  clk   1.0 ns 1.0 ns
+ahb_*, scan_in, scan_out 39:38                   shift  hclk  1.0 ns 1.0 ns
+================================================ ====== ===== ====== =======
+
+Each input is driven by ``BUFx4_ASAP7_75t_R`` and each output drives 6 fF,
+which is one buffer input and about 30 um of wire. Every port has its own
+buffer at the boundary, so a pin loads its driver with one buffer input.
+``rst_n`` and ``hresetn`` are asynchronous to every clock and reach only the
+clear inputs of their reset synchronizers.
 
 3. Transfers
 ============
@@ -175,11 +187,12 @@ a beat offered, on each stall event of section 5 of the specification.
 
 Every accepted beat gives exactly one result beat, in input order. This
 holds for a header beat and for a pixel beat accepted before the first
-header after a core reset. At most 32 beats are accepted and not yet
-returned, and a sink that holds ``res_tready`` low stalls the pixel input
-once that many are waiting. While ``res_tvalid`` is 0, ``res_tdata``,
-``res_tlast`` and ``res_tuser`` carry no meaning. In a record whose valid
-bit is 0 the label and value fields are 0.
+header after a core reset. At most 44 beats are accepted and not yet
+returned (32 in the reorder buffer, one in the output register and 11 in
+the front end). A sink that holds ``res_tready`` low stalls the pixel input
+after at most 44 beats, or fewer when another stall event comes first. While
+``res_tvalid`` is 0, ``res_tdata``, ``res_tlast`` and ``res_tuser`` carry no
+meaning. In a record whose valid bit is 0 the label and value fields are 0.
 
 3.2 Eviction stream
 -------------------
@@ -220,9 +233,11 @@ set, so the register values are committed as well. When the flag reaches
 the core, a flush marker is placed between two accepted beats. Every brick
 resident at the marker is evicted after all updates of the beats ahead of
 it, and beats behind the marker allocate new bricks. The marker lies after
-every beat accepted before the FLUSH write and before every beat accepted
-after STATUS has read BUSY = 0. A full map gives 2,048 bricks (16,384 beats)
-for one flush. The end of a flush is not signalled.
+every beat accepted before the data phase of the FLUSH write ends and before
+every beat accepted after STATUS has read BUSY = 0. One flush evicts at most
+2,048 bricks (16,384 beats), because each slice can hold all 256 of its
+bricks (section 6 of the specification). The end of a flush is not
+signalled.
 
 4. Registers
 ============
@@ -315,10 +330,14 @@ EVICTIONS  eighth beat of an evicted brick transferred
 STALLS     ``clk`` cycle with ``pix_tvalid`` = 1 and ``pix_tready`` = 0
 ========== ==================================================================
 
-The eviction event crosses the die from the eviction port to the counters,
-so EVICTIONS counts a brick at the sixth ``clk`` edge after the transfer of
-its eighth beat. A read can therefore miss bricks transferred up to six
-cycles before the count that section 3.3 gives.
+BEATS, HEADERS and STALLS count an event at the second ``clk`` edge after
+it. OUTSIDE counts the drops of a beat at the second edge after the beat
+leaves the sample stage, which is the ninth edge after its acceptance when
+the front end does not stall. The eviction event crosses the die from the
+eviction port to the counters, so EVICTIONS counts a brick at the sixth
+``clk`` edge after the transfer of its eighth beat. A read can therefore
+miss bricks transferred up to six cycles before the count that section 3.3
+gives.
 
 5. Requests that meet
 =====================

@@ -287,17 +287,23 @@ The probe's read and compare stages each keep a copy of the set that they
 hold, updated with every table write of the cycle before. An allocation is
 therefore visible to the lane's next compare although the macro still
 returns the old way, and this copy takes the place of a table of the lane's
-pending allocations. A miss into a set with an invalid way takes the lane's
-reserved free brick at once. The new brick is initialized by writing the
-zero word with its coordinate bits to all eight banks through the bank write
-buffers, which forward it to later reads.
+pending allocations. A miss into a set with an invalid way takes the lowest
+invalid way and the lane's reserved free brick at once. The new brick is
+initialized by writing the zero word with its coordinate bits to all eight
+banks through the bank write buffers, which forward it to later reads.
 
 A miss into a full set evicts the set's first way whose reference bit is
 clear. When all four bits are set they are cleared and the way after the
-set's last victim is taken. The lane stalls until the victim has been read
-for eviction. The sweeper keeps four free bricks in reserve. It clears
-reference bits as it passes and takes a brick only when its bit is clear. A
-hit or an allocation sets the reference bit.
+set's last victim is taken (way 3 after a core reset, so the first such miss
+in a set takes way 0). The lane stalls until the victim has been read for
+eviction. A hit or an allocation sets the reference bit.
+
+The sweeper runs only while fewer than four bricks are free or on their way
+back to the pool, the lanes' reserved bricks not counted. It clears
+reference bits as it passes and takes a brick only when its bit is clear.
+The sweeper can therefore start to evict once its slice holds 252 bricks
+(251 with two lanes), and a slice holds up to 256 when bricks arrive faster
+than the sweeper frees them.
 
 Every victim is handled the same way. Its way is invalidated through its
 back-pointer, the evictor waits until no update in either lane, the
@@ -315,7 +321,10 @@ The slices form two rows of four, fed from the west: ``u_slice0`` to
 ``u_slice3`` in the north row and ``u_slice4`` to ``u_slice7`` in the south
 row. Every data signal between partitions joins neighbours and is registered
 at its source. The ports of ``vfu_slice`` are listed below. Widths use the
-sizes of the shared package (RECORD_W, RESULT_W and SLOTS = 8).
+sizes of the shared package (RECORD_W, RESULT_W and SLOTS = 8). The record
+and result-slot formats (``record_t`` and ``result_t`` in that package) are
+internal to ``vfu_top``, and the slice is verified only through the ports of
+``vfu_top``.
 
 ================ ====== ========== ==========================================
 Port             Dir    Width      Meaning
@@ -385,6 +394,13 @@ of 27 cycles keeps three cycles in reserve, which such a beat uses up.
 The core clock ``clk`` runs at 1.45 GHz (period 0.6896 ns) and the fabric
 clock ``hclk`` at 400 MHz (2.5 ns). They are asynchronous. In the shift mode
 both ports carry a 200 MHz shift clock.
+
+``hclk`` may have any frequency up to 400 MHz. It may stop once STATUS has
+read BUSY = 0 and no AHB-Lite transfer is in progress, and it must run again
+after a core reset, because the core then waits for a snapshot. While
+``clk`` is stopped, CTRL, STATUS, CARVE and CLAMP are served with no wait
+state. A counter read then waits, and a transfer started by COMMIT or FLUSH
+keeps BUSY at 1, until ``clk`` runs again.
 
 8.2 Resets
 ----------
@@ -742,7 +758,8 @@ The table below gives the state of each port during a reset of one domain
 alone and in the cycles after its release. Edges are counted on the port's
 own clock from the fall of the reset pin, starting with the first edge that
 comes after the fall (a fall at the same instant as an edge counts from the
-next one). A reset reaches the flops of its
+next one). A value given from an edge is driven just after that edge, so a
+receiver samples it from the next edge. A reset reaches the flops of its
 domain through the synchronizer and its two further flops, and the core
 reset reaches the east region through the slices of a row, so the outputs
 change a few edges after the pin. Section 8.2 gives what each reset does
