@@ -376,6 +376,42 @@ clock-skew-shifted:
 	status=$$?; grep -h "^clock_skew: \(bad\|FAIL\|PASS\)" $(SKEW_SHIFTED).log; \
 	test $$status -eq 1 && grep -q "^clock_skew: FAIL .*$(SKEW_DELAYED) [0-9.]* ps from the mean of the slice clock pins" $(SKEW_SHIFTED).log
 
+# Bad input, which must fail: stage logs written for the slice, each beside
+# a passing top. The slice misses setup far beyond its pending row and just
+# past the row's tolerance, misses hold, meets timing, or is read against a
+# pending list whose row has lost its tolerance. The row's own figures, and
+# those one rounding step worse, must still pass.
+SLACK_BAD := $(BUILD)/checks/slack
+
+# $(1) case, $(2) slice setup and hold, $(3) pending list
+slack_case = mkdir -p $(SLACK_BAD)/$(1)/vfu_slice $(SLACK_BAD)/$(1)/vfu_top; \
+             printf 'worst slack max %s\nworst slack min %s\n' $(2) > $(SLACK_BAD)/$(1)/vfu_slice/8_eco.log; \
+             printf 'worst slack max 7.7\nworst slack min 1.0\n' > $(SLACK_BAD)/$(1)/vfu_top/8_eco.log; \
+             python3 scripts/check_slack.py $(3) $(SLACK_BAD)/$(1)/vfu_slice/8_eco.log $(SLACK_BAD)/$(1)/vfu_top/8_eco.log \
+               > $(SLACK_BAD)/$(1).log 2>&1; \
+             status=$$?; sed 's/^/$(1): /' $(SLACK_BAD)/$(1).log
+
+.PHONY: slack-check-bad
+
+slack-check-bad:
+	@rm -rf $(SLACK_BAD)
+	@$(call slack_case,beyond,-60.0 -25.0,signoff/pending); test $$status -eq 1 && \
+	  grep -q "^check_slack: FAIL vfu_slice: setup -60.0 ps at SS, [0-9.]* ps worse than the pending row's" $(SLACK_BAD)/beyond.log && \
+	  grep -q "^check_slack: FAIL vfu_slice: hold -25.0 ps at FF, and the pending row lists no hold miss" $(SLACK_BAD)/beyond.log
+	@$(call slack_case,edge,-4.3 0.9,signoff/pending); test $$status -eq 1 && \
+	  grep -q "^check_slack: FAIL vfu_slice: setup -4.3 ps at SS, 0.2 ps worse than the pending row's -4.1 ps" $(SLACK_BAD)/edge.log
+	@$(call slack_case,hold,-4.1 -0.1,signoff/pending); test $$status -eq 1 && \
+	  grep -q "^check_slack: FAIL vfu_slice: hold -0.1 ps at FF, and the pending row lists no hold miss" $(SLACK_BAD)/hold.log
+	@$(call slack_case,met,5.4 8.3,signoff/pending); test $$status -eq 1 && \
+	  grep -q "^check_slack: FAIL vfu_slice: meets timing (.*), so its routed_slack row no longer describes" $(SLACK_BAD)/met.log
+	@sed 's/ tolerance=[0-9.]*//' signoff/pending > $(SLACK_BAD)/pending.untoleranced
+	@$(call slack_case,unreadable,-4.1 0.9,$(SLACK_BAD)/pending.untoleranced); test $$status -eq 1 && \
+	  grep -q "^check_slack: FAIL unreadable routed_slack row" $(SLACK_BAD)/unreadable.log
+	@$(call slack_case,listed,-4.1 0.9,signoff/pending); test $$status -eq 0 && \
+	  grep -q "^check_slack: PENDING vfu_slice: setup -4.1 ps at SS, hold +0.9 ps at FF" $(SLACK_BAD)/listed.log
+	@$(call slack_case,rounded,-4.2 0.9,signoff/pending); test $$status -eq 0 && \
+	  grep -q "^check_slack: PENDING vfu_slice: setup -4.2 ps at SS, hold +0.9 ps at FF" $(SLACK_BAD)/rounded.log
+
 # Constraints and taps of the placed DEF, before routing
 $(SLICE)/5_place.def: $(SLICE)/5_place.odb
 $(TOP)/5_place.def: $(TOP)/5_place.odb

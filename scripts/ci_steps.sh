@@ -17,6 +17,7 @@ layout_steps=(
   "slice-route  make THREADS=8 slice-route"
   "top-route    make THREADS=8 top-route"
   "slack        python3 scripts/check_slack.py signoff/pending build/vfu_slice/8_eco.log $top_last.log"
+  "slack-bad    make slack-check-bad"
   "slice-early  make slice-early"
   "top-early    make top-early"
   "floorplan    make check-floorplan"
