@@ -94,6 +94,14 @@ set_output_delay {*}$fabric -min 0    [get_ports {ahb_hreadyout ahb_hrdata* ahb_
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
+# rst_n also clears the enables of res_tvalid and evict_valid in the east
+# region directly. The wire from the pin at the west end of the south edge
+# crosses the die and needs more than a core period at SS, so these two
+# clears are bounded to two. The release has no timing hazard there, because
+# each enable loads the synchronous core reset, which is still high then.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins {u_result_merge.port_open*/RESETN u_evict_merge.port_open*/RESETN}]
+
 # ===========================================================================
 # Clock crossings
 # ===========================================================================

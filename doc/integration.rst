@@ -314,7 +314,10 @@ Pin         Domain   Minimum low time           Place
 =========== ======== ========================== =============================
 
 Each clock must run while its own reset is low, because every flop outside
-the two synchronizers is reset synchronously. After a core reset the pixel
+the two synchronizers is reset synchronously, apart from the AHB-Lite ready
+flop and the enables of ``res_tvalid`` and ``evict_valid``. Those three take
+the pins directly, so ``ahb_hreadyout`` is high and both valids are low from
+the fall of their reset pin. After a core reset the pixel
 input stays closed until the core has received a configuration snapshot, so
 ``hclk`` must run then too.
 
@@ -335,7 +338,8 @@ changes ``rst_n`` and ``hresetn`` only between patterns.
 
 The block has two modes, func and shift. In shift both clock pins carry the
 200 MHz shift clock and ``scan_en`` and ``scan_mode`` are 1. Every flop is a
-scan flop except those of the two reset synchronizers, and the clock gates
+scan flop except those of the two reset synchronizers and the three flops
+that a reset pin sets or clears directly, and the clock gates
 take their test enable from ``scan_en``. In the functional mode ``scan_en``
 and ``scan_mode`` must be tied to 0. The pins are listed below.
 

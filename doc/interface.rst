@@ -169,8 +169,10 @@ ahb_*, scan_in, scan_out 39:38                   shift  hclk  1.0 ns 1.0 ns
 Each input is driven by ``BUFx4_ASAP7_75t_R`` and each output drives 6 fF,
 which is one buffer input and about 30 um of wire. Every port has its own
 buffer at the boundary, so a pin loads its driver with one buffer input.
-``rst_n`` and ``hresetn`` are asynchronous to every clock and reach only the
-clear inputs of their reset synchronizers.
+``rst_n`` and ``hresetn`` are asynchronous to every clock. They reach the
+clear inputs of their reset synchronizers, the enables of ``res_tvalid`` and
+``evict_valid`` (``rst_n``) and the set input of the flop behind
+``ahb_hreadyout`` (``hresetn``).
 
 3. Transfers
 ============
@@ -222,9 +224,9 @@ word.
 
 A write of 1 to CTRL.COMMIT starts a snapshot transfer that copies CARVE
 and CLAMP, with their values at the start of the transfer, to the core.
-STATUS.BUSY is 1 until the transfer has ended. The core applies the latest
-snapshot that it holds at the next header beat, and every beat uses the
-pose and configuration of the last header accepted before it. A header
+STATUS.BUSY is 1 until the transfer has ended. A header takes the latest
+snapshot that the core holds when the header is accepted, and every beat
+uses the pose and configuration of the last header accepted before it. A header
 accepted after STATUS has read BUSY = 0 for a transfer uses that transfer's
 snapshot. A header accepted while BUSY is 1 may use the old or the new one.
 
@@ -405,7 +407,7 @@ through the results, the evicted bricks and the latency.
    * - COMMIT or FLUSH while a transfer is in progress
      - Handled as PENDING (section 4.2).
      - fixed
-   * - Two snapshots reach the core before a header
+   * - Two snapshots reach the core before a header is accepted
      - The header applies the later one.
      - fixed
    * - FLUSH during traffic
@@ -449,7 +451,9 @@ through the results, the evicted bricks and the latency.
 The state of every port during each reset and in the cycles after it is
 given in section 12 of the specification, and the minimum reset lengths in
 section 8.2. Each clock must run while its own reset is low, because every
-flop outside the two reset synchronizers is reset synchronously.
+flop outside the two reset synchronizers is reset synchronously, apart
+from the three that a reset pin sets or clears directly (specification,
+section 8.4).
 
 After a core reset the pixel input stays closed until the core has received
 a snapshot, so ``hclk`` must also run then. A reset of one domain alone

@@ -428,7 +428,8 @@ and acknowledge handshake through two-flop synchronizers. The data comes
 from an ``hclk`` holding register that ``hresetn`` does not clear, and the
 request falls only after the acknowledge. A transfer starts on a write of
 CTRL.COMMIT or CTRL.FLUSH, or when the core asks for a snapshot after its
-reset. The core applies a new snapshot at the next header beat, so a frame
+reset. Each beat carries the snapshot that the core holds at its
+acceptance, and a header applies the one that it carries, so a frame
 never mixes two configurations. A flush flag in the snapshot takes effect at
 once.
 Status counters are read through a second handshake of the same kind.
@@ -438,7 +439,9 @@ Status counters are read through a second handshake of the same kind.
 
 There are two modes, func and shift. In shift both clock ports carry the
 shift clock and ``scan_en`` is 1. Every flop is a scan flop except those of
-the two reset synchronizers. Each slice has four chains and the top has six
+the two reset synchronizers and the three flops that a reset pin sets or
+clears directly (the AHB-Lite ready flop and the enables of ``res_tvalid``
+and ``evict_valid``). Each slice has four chains and the top has six
 ``clk`` chains and two ``hclk`` chains of its own, 40 in all.
 
 9. Registers
@@ -448,8 +451,12 @@ The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Registers are 32 bits and
 word aligned, and writes honour the byte lanes that ``ahb_hsize`` and the low
 address bits select. Unmapped addresses read 0 and ignore writes. Every
 response is OKAY. Reads of the status counters wait (``ahb_hreadyout`` low)
-until the value has crossed from the core clock domain. While the register
-file is in reset ``ahb_hreadyout`` is low.
+until the value has crossed from the core clock domain. ``hresetn`` sets
+the flop behind ``ahb_hreadyout`` asynchronously, so it is high during a
+fabric reset. An address phase that comes after ``hresetn`` has risen but
+before the register file has left reset is taken, and its data phase is
+held with ``ahb_hreadyout`` low until the reset has ended. It then
+completes normally, and a counter read then waits for its value as usual.
 
 ======= ============= ==== =========== ========================================
 Offset  Name          Acc  Reset       Fields
@@ -762,7 +769,10 @@ next one). A value given from an edge is driven just after that edge, so a
 receiver samples it from the next edge. A reset reaches the flops of its
 domain through the synchronizer and its two further flops, and the core
 reset reaches the east region through the slices of a row, so the outputs
-change a few edges after the pin. Section 8.2 gives what each reset does
+change a few edges after the pin. ``res_tvalid`` and ``evict_valid`` are the
+exception: each passes through an enable that ``rst_n`` clears
+asynchronously, so they fall with the pin, after the wire from the pin to
+the east region (bounded to two ``clk`` periods). Section 8.2 gives what each reset does
 inside the block.
 
 .. list-table::
@@ -788,12 +798,12 @@ inside the block.
      - unaffected
      - unaffected
    * - ``res_tvalid``
-     - 0 from the eighth edge at the latest. Beats in flight get no result.
+     - 0 while ``rst_n`` is low. Beats in flight get no result.
      - 0 until the result of the first beat accepted after the release.
      - unaffected
      - unaffected
    * - ``evict_valid``
-     - 0 from the eighth edge at the latest. A brick can end before
+     - 0 while ``rst_n`` is low. A brick can end before
        ``evict_last``, and resident bricks are lost without eviction.
      - 0 until a brick allocated after the release is evicted.
      - unaffected
@@ -813,10 +823,12 @@ inside the block.
      - 1, except that a status counter read waits until the core has left
        reset
      - normal
-     - 0 from the third edge at the latest (section 9)
-     - 0 until the register file has left reset, at the sixth edge after
-       the release at the latest. A transfer whose address phase falls in
-       that time is held and then completed.
+     - 1 (section 9)
+     - 1, except in the data phase of a transfer whose address phase is
+       sampled before the register file has left reset, at the fourth edge
+       after the release (the fifth when the release meets an edge). That
+       data phase is held with 0 until the edge after and then completes
+       normally.
    * - ``ahb_hrdata``
      - registers read normally
      - counters read 0 plus the events since the release

@@ -88,7 +88,6 @@ module vfu_top
   // -------------------------------------------------------------------------
 
   logic             snap_valid;
-  logic             snap_load;
   logic [2:0]       snap_carve_n;
   logic [3:0]       snap_free_class;
   logic [7:0]       snap_free_step;
@@ -143,7 +142,6 @@ module vfu_top
     .pix_tuser       (pix_tuser),
     .pix_tready      (pix_tready),
     .snap_valid      (snap_valid),
-    .snap_load       (snap_load),
     .snap_carve_n    (snap_carve_n),
     .snap_free_class (snap_free_class),
     .snap_free_step  (snap_free_step),
@@ -519,6 +517,7 @@ module vfu_top
     .LINK_STAGES  (2 * LINK_STAGES)
   ) u_result_merge (
     .clk          (clk),
+    .reset_n      (rst_n),
     .reset        (east_reset),
     .reset_next   (east_reset_next),
     .scan_en      (scan_en),
@@ -543,6 +542,7 @@ module vfu_top
 
   vfu_evict_merge u_evict_merge (
     .clk         (clk),
+    .reset_n     (rst_n),
     .reset       (east_reset),
     .reset_next  (east_reset_next),
     .north_data  (evict_from_data[3]),
@@ -585,6 +585,7 @@ module vfu_top
 
   vfu_regfile u_regfile (
     .clk                (hclk),
+    .reset_n            (hresetn),
     .reset              (fabric_reset),
     .hsel               (ahb_hsel),
     .haddr              (ahb_haddr),
@@ -624,7 +625,6 @@ module vfu_top
     .acknowledge     (snap_acknowledge),
     .core_request    (core_request),
     .snap_valid      (snap_valid),
-    .snap_load       (snap_load),
     .snap_carve_n    (snap_carve_n),
     .snap_free_class (snap_free_class),
     .snap_free_step  (snap_free_step),

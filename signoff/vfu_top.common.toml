@@ -54,6 +54,22 @@ reason = "scan flops are swapped in and stitched by location after the floorplan
 # Clock crossings
 # ===========================================================================
 
+# Three flops take a reset pin directly, ahead of the synchronous reset: the
+# AHB-Lite ready flop, set by hresetn so that the slave is ready throughout
+# its reset, and the enables of the two output valids, cleared by rst_n so
+# that both valids fall with the pin.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_result_merge.port_open", "u_evict_merge.port_open"]
+reason = "rst_n clears the enables of res_tvalid and evict_valid at once; each is set again from the synchronous core reset, which is high when rst_n rises"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_regfile.ready_q"]
+reason = "hresetn sets the ready flop behind ahb_hreadyout at once; AHB-Lite releases hresetn just after an hclk edge, a full period ahead of the edge at which the flop next loads"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]

@@ -14,18 +14,12 @@ module vfu_coefficients (
   input  logic                  header_leave,
   output logic                  ready,
 
-  // Configuration snapshot
-  // snap_load is left unused. The snapshot stays on snap_* until the next
-  // one arrives, and every header applies what is there, which is the same
-  // as applying a new snapshot at the next header.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                  snap_load,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [2:0]            snap_carve_n,
-  input  logic [3:0]            snap_free_class,
-  input  logic [7:0]            snap_free_step,
-  input  logic [7:0]            snap_clamp_low,
-  input  logic [7:0]            snap_clamp_high,
+  // Configuration snapshot taken with the header beat
+  input  logic [2:0]            header_carve_n,
+  input  logic [3:0]            header_free_class,
+  input  logic [7:0]            header_free_step,
+  input  logic [7:0]            header_clamp_low,
+  input  logic [7:0]            header_clamp_high,
 
   // Frame state
   output logic                  parity,
@@ -306,11 +300,11 @@ module vfu_coefficients (
       coef_b5            <= next_b5;
       coef_b7            <= next_b7;
       translation[build] <= header[215:144];
-      carve_n[build]     <= snap_carve_n;
-      free_class[build]  <= snap_free_class;
-      free_step[build]   <= snap_free_step;
-      clamp_low[build]   <= snap_clamp_low;
-      clamp_high[build]  <= snap_clamp_high;
+      carve_n[build]     <= header_carve_n;
+      free_class[build]  <= header_free_class;
+      free_step[build]   <= header_free_step;
+      clamp_low[build]   <= header_clamp_low;
+      clamp_high[build]  <= header_clamp_high;
     end
   end
 

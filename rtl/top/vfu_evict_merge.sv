@@ -5,6 +5,7 @@
 
 module vfu_evict_merge (
   input  logic         clk,
+  input  logic         reset_n,
   input  logic         reset,
   input  logic         reset_next,
 
@@ -163,8 +164,7 @@ module vfu_evict_merge (
   // -------------------------------------------------------------------------
 
   // Output register with skid entry. It empties one cycle ahead of the
-  // reset, so that evict_valid is low in every cycle of the reset and still
-  // comes straight from a flop.
+  // reset, so that the valid stays low in the cycle in which the reset ends.
   always_ff @(posedge clk) begin
     if (reset || reset_next) begin
       out_valid  <= 1'b0;
@@ -201,7 +201,20 @@ module vfu_evict_merge (
     end
   end
 
-  assign evict_valid = out_valid;
+  // Port enable
+  // rst_n clears it at once, so the valid falls with the pin and not only
+  // when the synchronous reset arrives several cycles later. It is set again
+  // at the first edge after that reset, when the valid flop is already clear.
+  logic port_open;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      port_open <= 1'b0;
+    else
+      port_open <= ~reset;
+  end
+
+  assign evict_valid = out_valid & port_open;
 
   always_ff @(posedge clk) begin
     if (reset)

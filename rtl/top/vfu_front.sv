@@ -16,7 +16,6 @@ module vfu_front (
 
   // Configuration snapshot and flush
   input  logic                       snap_valid,
-  input  logic                       snap_load,
   input  logic [2:0]                 snap_carve_n,
   input  logic [3:0]                 snap_free_class,
   input  logic [7:0]                 snap_free_step,
@@ -65,6 +64,7 @@ module vfu_front (
   logic        beat_header;
   logic        beat_last;
   logic        beat_flush;
+  logic [30:0] beat_snapshot;
 
   logic [10:2] stage_valid;
   logic [10:2] stage_header;
@@ -87,11 +87,13 @@ module vfu_front (
     .drained       (drained),
     .flush_request (flush_request),
     .flush_now     (flush_now),
+    .snapshot      ({snap_carve_n, snap_free_class, snap_free_step, snap_clamp_low, snap_clamp_high}),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_header   (beat_header),
     .beat_last     (beat_last),
     .beat_flush    (beat_flush),
+    .beat_snapshot (beat_snapshot),
     .event_beat    (event_beat),
     .event_header  (event_header),
     .event_stall   (event_stall)
@@ -126,12 +128,11 @@ module vfu_front (
     .header_clear    (~|(stage_valid & stage_header)),
     .header_leave    (leave & beat_header),
     .ready           (coef_ready),
-    .snap_load       (snap_load),
-    .snap_carve_n    (snap_carve_n),
-    .snap_free_class (snap_free_class),
-    .snap_free_step  (snap_free_step),
-    .snap_clamp_low  (snap_clamp_low),
-    .snap_clamp_high (snap_clamp_high),
+    .header_carve_n    (beat_snapshot[30:28]),
+    .header_free_class (beat_snapshot[27:24]),
+    .header_free_step  (beat_snapshot[23:16]),
+    .header_clamp_low  (beat_snapshot[15:8]),
+    .header_clamp_high (beat_snapshot[7:0]),
     .parity          (parity),
     .posed           (posed),
     .frame           (frame),

@@ -21,12 +21,16 @@ module vfu_input (
   input  logic         flush_request,
   output logic         flush_now,
 
+  // Configuration snapshot in force
+  input  logic [30:0]  snapshot,
+
   // Input register
   output logic         beat_valid,
   output logic [319:0] beat_data,
   output logic         beat_header,
   output logic         beat_last,
   output logic         beat_flush,
+  output logic [30:0]  beat_snapshot,
 
   // Counter events
   output logic         event_beat,
@@ -41,6 +45,7 @@ module vfu_input (
   logic         skid_header;
   logic         skid_last;
   logic         skid_flush;
+  logic [30:0]  skid_snapshot;
   logic         flush_pending;
   logic         flush_tag;
 
@@ -56,23 +61,27 @@ module vfu_input (
 
   // Skid register
   // The data registers load on registered state only, so pix_tvalid, which
-  // arrives late, drives no wide enable.
+  // arrives late, drives no wide enable. Each beat carries the snapshot in
+  // force at its acceptance, because a header must keep that snapshot however
+  // long it waits for the coefficient engine.
   always_ff @(posedge clk) begin
     if (~skid_valid) begin
-      skid_data   <= pix_tdata;
-      skid_header <= pix_tuser;
-      skid_last   <= pix_tlast;
-      skid_flush  <= flush_tag;
+      skid_data     <= pix_tdata;
+      skid_header   <= pix_tuser;
+      skid_last     <= pix_tlast;
+      skid_flush    <= flush_tag;
+      skid_snapshot <= snapshot;
     end
   end
 
   // Input register
   always_ff @(posedge clk) begin
     if (take) begin
-      beat_data   <= skid_valid ? skid_data : pix_tdata;
-      beat_header <= skid_valid ? skid_header : pix_tuser;
-      beat_last   <= skid_valid ? skid_last : pix_tlast;
-      beat_flush  <= skid_valid ? skid_flush : flush_tag;
+      beat_data     <= skid_valid ? skid_data : pix_tdata;
+      beat_header   <= skid_valid ? skid_header : pix_tuser;
+      beat_last     <= skid_valid ? skid_last : pix_tlast;
+      beat_flush    <= skid_valid ? skid_flush : flush_tag;
+      beat_snapshot <= skid_valid ? skid_snapshot : snapshot;
     end
   end
 

@@ -5,6 +5,7 @@
 
 module vfu_regfile (
   input  logic        clk,
+  input  logic        reset_n,
   input  logic        reset,
 
   // AHB-Lite slave. SEQ and NONSEQ are served alike, and no register has
@@ -56,6 +57,9 @@ module vfu_regfile (
   logic       data_write;
   logic [9:0] data_word;
   logic [1:0] data_lanes;
+  logic       data_counter;
+  logic       data_held;
+  logic       data_held_next;
   logic       counter_wait;
   logic       ready_q;
   logic       counter_wait_next;
@@ -91,50 +95,66 @@ module vfu_regfile (
   end
 
   // Data phase
+  // The data phase has no reset, because a master in reset drives IDLE. An
+  // address phase that arrives after hresetn has risen but while the
+  // synchronous reset still acts is taken and held (data_held) with
+  // hreadyout low until the reset ends.
   always_ff @(posedge clk) begin
-    if (reset)
-      data_valid <= 1'b0;
-    else if (hready)
+    if (hready)
       data_valid <= accept;
   end
 
   always_ff @(posedge clk) begin
     if (hready && accept) begin
-      data_write <= hwrite;
-      data_word  <= haddr[11:2];
-      data_lanes <= lanes;
+      data_write   <= hwrite;
+      data_word    <= haddr[11:2];
+      data_lanes   <= lanes;
+      data_counter <= counter_read;
     end
   end
 
-  // A counter read holds the bus until its value has crossed
+  assign data_held_next = reset & (hready ? accept : data_held);
+
+  always_ff @(posedge clk) begin
+    data_held <= data_held_next;
+  end
+
+  // A counter read holds the bus until its value has crossed. A held one
+  // asks for its value once the reset has ended.
   always_comb begin
     if (status_done)
       counter_wait_next = 1'b0;
-    else if (hready && accept && counter_read)
+    else if (~reset && hready && accept && counter_read)
+      counter_wait_next = 1'b1;
+    else if (~reset && data_held && data_counter)
       counter_wait_next = 1'b1;
     else
       counter_wait_next = counter_wait;
   end
 
-  // hreadyout comes from a flop gated by the synchronous reset, which is a
-  // flop too, so no path runs from the reset pin to the bus and the output
-  // is low in every cycle of the reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       counter_wait <= 1'b0;
-      ready_q      <= 1'b0;
-    end else begin
+    else
       counter_wait <= counter_wait_next;
-      ready_q      <= ~counter_wait_next;
-    end
   end
 
-  assign hreadyout = ready_q & ~reset;
+  // hresetn sets the ready flop asynchronously, so hreadyout is high from
+  // the start of the reset, as AHB-Lite requires, and comes straight from a
+  // flop. The pin rises just after an hclk edge, when the flop's input is 1.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      ready_q <= 1'b1;
+    else
+      ready_q <= ~counter_wait_next & ~data_held_next;
+  end
+
+  assign hreadyout = ready_q;
 
   assign hresp = 1'b0;
 
-  // Register writes
-  assign write_enable = data_valid & data_write;
+  // Register writes, in the last cycle of the data phase
+  assign write_enable = data_valid & data_write & ready_q & ~reset;
   assign ctrl_write   = write_enable & (data_word == CTRL_WORD) & data_lanes[0];
   assign carve_write  = write_enable & (data_word == CARVE_WORD);
   assign clamp_write  = write_enable & (data_word == CLAMP_WORD);

@@ -10,6 +10,7 @@ module vfu_result_merge
 ) (
 
   input  logic                       clk,
+  input  logic                       reset_n,
   input  logic                       reset,
   input  logic                       reset_next,
   input  logic                       scan_en,
@@ -311,9 +312,8 @@ module vfu_result_merge
   // Output register
   // -------------------------------------------------------------------------
 
-  // The valid flop is cleared one cycle ahead of the reset, so that
-  // res_tvalid is low in every cycle of the reset and still comes straight
-  // from a flop.
+  // The valid flop is cleared one cycle ahead of the reset, so that the
+  // valid stays low in the cycle in which the reset ends.
   always_ff @(posedge clk) begin
     if (reset || reset_next) begin
       out_valid <= 1'b0;
@@ -333,6 +333,19 @@ module vfu_result_merge
       res_tdata <= {head_record[1], head_record[0]};
   end
 
-  assign res_tvalid = out_valid;
+  // Port enable
+  // rst_n clears it at once, so the valid falls with the pin and not only
+  // when the synchronous reset arrives several cycles later. It is set again
+  // at the first edge after that reset, when the valid flop is already clear.
+  logic port_open;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      port_open <= 1'b0;
+    else
+      port_open <= ~reset;
+  end
+
+  assign res_tvalid = out_valid & port_open;
 
 endmodule

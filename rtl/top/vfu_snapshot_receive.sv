@@ -20,7 +20,6 @@ module vfu_snapshot_receive (
 
   // Front end
   output logic       snap_valid,
-  output logic       snap_load,
   output logic [2:0] snap_carve_n,
   output logic [3:0] snap_free_class,
   output logic [7:0] snap_free_step,
@@ -52,7 +51,6 @@ module vfu_snapshot_receive (
 
   always_ff @(posedge clk) begin
     snap_valid    <= ~reset & (snap_valid | capture);
-    snap_load     <= capture;
     flush_request <= capture & hold_flush;
   end
 
