@@ -88,8 +88,19 @@ module vfu_tb;
     .scan_out      (scan_out)
   );
 
-  // The design is the only slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // Interconnect
+  // The design is the only slave. HREADY is high while no data phase is in
+  // progress and follows HREADYOUT during one, as a multiplexor with a
+  // default slave drives it.
+  logic data_phase;
+
+  always @(posedge hclk or negedge hresetn)
+    if (!hresetn)
+      data_phase <= 1'b0;
+    else if (ahb_hready)
+      data_phase <= ahb_hsel && ahb_htrans[1];
+
+  assign ahb_hready = data_phase ? ahb_hreadyout : 1'b1;
 
   // =========================================================================
   // Registers and limits
@@ -169,6 +180,7 @@ module vfu_tb;
   int           core_reset_edges;
   int           core_release_edges;
   bit           core_in_reset;
+  bit           valid_reset_failed;
 
   // counters the design keeps, as seen at the ports
   int           pixel_beats_seen;
@@ -416,12 +428,22 @@ module vfu_tb;
                      cycle, pix_tready, res_tvalid, evict_valid));
     if (!rst_n && core_reset_edges > 3 && pix_tready !== 1'b0)
       fail($sformatf("pix_tready high %0d edges into a core reset", core_reset_edges));
-    if (!rst_n && core_reset_edges > 8 && (res_tvalid !== 1'b0 || evict_valid !== 1'b0))
-      fail($sformatf("output stream valid %0d edges into a core reset: res_tvalid %b evict_valid %b",
+    if (!rst_n && (res_tvalid !== 1'b0 || evict_valid !== 1'b0) && !valid_reset_failed) begin
+      valid_reset_failed = 1;
+      fail($sformatf("output stream valid while rst_n is low, at clk edge %0d of a core reset: res_tvalid %b evict_valid %b",
                      core_reset_edges, res_tvalid, evict_valid));
+    end
     if (rst_n && core_release_edges <= 128 && pix_tready !== 1'b0)
       fail($sformatf("pix_tready high %0d cycles after a core reset", core_release_edges));
   endfunction
+
+  // A valid that rises between two edges of a core reset
+  always @(posedge res_tvalid or posedge evict_valid)
+    if (judging && rst_n === 1'b0 && !valid_reset_failed) begin
+      valid_reset_failed = 1;
+      fail($sformatf("output stream valid rose while rst_n is low, %0d clk edges into a core reset: res_tvalid %b evict_valid %b",
+                     core_reset_edges, res_tvalid, evict_valid));
+    end
 
   function automatic void count_stalls();
     if (pix_tready === 1'b0)
@@ -496,8 +518,14 @@ module vfu_tb;
     pix_tdata = next_beat.data;
     pix_tuser = next_beat.user;
     pix_tlast = next_beat.last;
-    res_tready = next_result_ready;
-    evict_ready = next_evict_ready;
+    res_tready = next_result_ready && rst_n;
+    evict_ready = next_evict_ready && rst_n;
+  end
+
+  // The result sink and the map DMA are reset with the core
+  always @(negedge rst_n) begin
+    res_tready = 1'b0;
+    evict_ready = 1'b0;
   end
 
   // =========================================================================
@@ -511,6 +539,24 @@ module vfu_tb;
     bit [31:0] data;
   } access_t;
 
+  // HREADYOUT during a fabric reset, judged once per reset
+  int fabric_reset_edges;
+  bit hreadyout_reset_failed;
+
+  always @(posedge hclk)
+    if (hresetn !== 1'b0) begin
+      fabric_reset_edges = 0;
+      hreadyout_reset_failed = 0;
+    end
+    else begin
+      fabric_reset_edges++;
+      if (judging && ahb_hreadyout !== 1'b1 && !hreadyout_reset_failed) begin
+        hreadyout_reset_failed = 1;
+        fail($sformatf("ahb_hreadyout %b at hclk edge %0d of a fabric reset, where an AHB-Lite slave must drive it high",
+                       ahb_hreadyout, fabric_reset_edges));
+      end
+    end
+
   function automatic void bus_address(access_t access);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
@@ -523,7 +569,7 @@ module vfu_tb;
     do begin
       @(posedge hclk);
       waited++;
-    end while (ahb_hreadyout !== 1'b1 && waited < 4000);
+    end while (ahb_hready !== 1'b1 && waited < 4000);
   endtask
 
   function automatic void bus_response(access_t access, inout bit [31:0] reads[$]);
@@ -620,6 +666,7 @@ module vfu_tb;
   function automatic void core_reset_begin(bit keep_source);
     core_in_reset = 1;
     core_reset_edges = 0;
+    valid_reset_failed = 0;
     model.reset_core();
     expected.delete();
     evict_count = 0;
@@ -2342,7 +2389,14 @@ module vfu_tb;
     result_ready_percent = 60;
     repeat (700)
       @(posedge clk);
-    #(clk_period * 0.61);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+      waited++;
+    end while (res_tvalid !== 1'b1 && waited < 1000);
+    if (waited >= 1000)
+      fail("no result on offer to cut with a core reset");
     pulse_core_reset(CORE_RESET_CYCLES);
     result_ready_percent = 100;
     await_ready();
@@ -2360,6 +2414,55 @@ module vfu_tb;
   // =========================================================================
   // Run: fabric_reset
   // =========================================================================
+
+  // Fabric reset released just after edge E0, with the first transfer of a
+  // master that leaves reset with it sampled at edge E(slot), up to E5.
+  // HREADYOUT must be high up to that edge, and a held data phase must end
+  // no later than E7.
+  task automatic release_access(input int slot, input access_t access, output bit [31:0] data);
+    bit [31:0] reads[$];
+    int        waited = 0;
+    int        finish_edge;
+    int        low_edge = 0;
+    bit        counter = access.address >= BEATS && access.address <= STALLS;
+
+    @(posedge hclk);
+    #(hclk_period * 0.29);
+    hresetn = 1'b0;
+    carve_register = CARVE_DEFAULT;
+    clamp_register = CLAMP_DEFAULT;
+    repeat (FABRIC_RESET_CYCLES + 4)
+      @(posedge hclk);
+    #(hclk_period * 0.3);
+    hresetn = 1'b1;
+
+    for (int edge_number = 1; edge_number < slot; edge_number++) begin
+      @(posedge hclk);
+      if (ahb_hreadyout !== 1'b1 && low_edge == 0)
+        low_edge = edge_number;
+      #(hclk_period / 4.0);
+    end
+    bus_address(access);
+    bus_step(waited);
+    if (ahb_hreadyout !== 1'b1 && low_edge == 0)
+      low_edge = slot;
+    if (low_edge != 0)
+      fail($sformatf("ahb_hreadyout low at edge %0d after a fabric reset, before any data phase", low_edge));
+
+    #(hclk_period / 4.0);
+    ahb_hwdata = access.write ? access.data : 32'h0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    bus_step(waited);
+    finish_edge = slot + waited - 1;
+    if (waited >= 4000)
+      fail($sformatf("bus access to 0x%03h sampled at edge %0d after a fabric reset never completed", access.address, slot));
+    else if (!counter && finish_edge > 7)
+      fail($sformatf("bus access to 0x%03h sampled at edge %0d after a fabric reset ended at edge %0d, later than edge 7",
+                     access.address, slot, finish_edge));
+    bus_response(access, reads);
+    data = reads.size() != 0 ? reads[0] : 32'h0;
+  endtask
 
   task automatic run_fabric_reset();
     scene  world = new(53);
@@ -2382,44 +2485,16 @@ module vfu_tb;
     end
     repeat (900)
       @(posedge clk);
-    #(hclk_period * 0.37);
-    hresetn = 1'b0;
-    carve_register = CARVE_DEFAULT;
-    clamp_register = CLAMP_DEFAULT;
-    repeat (FABRIC_RESET_CYCLES + 3)
-      @(posedge hclk);
-    repeat (2)
-      @(posedge hclk);
-    if (ahb_hreadyout !== 1'b0)
-      fail("ahb_hreadyout high while the register file is in reset");
 
-    // read in the first cycle after the release
-    #(hclk_period * 0.3);
-    hresetn = 1'b1;
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = CARVE;
-    ahb_hwrite = 1'b0;
-    ahb_hsize = 3'd2;
-    begin
-      int waited = 0;
-      do begin
-        @(posedge hclk);
-        waited++;
-      end while (ahb_hreadyout !== 1'b1 && waited < 1000);
-      if (waited > 7)
-        fail($sformatf("ahb_hreadyout first rose %0d edges after a fabric reset, later than the sixth", waited - 1));
-      #(hclk_period / 4.0);
-      ahb_hsel = 1'b0;
-      ahb_htrans = 2'b00;
-      do begin
-        @(posedge hclk);
-        waited++;
-      end while (ahb_hreadyout !== 1'b1 && waited < 1000);
-      if (waited >= 1000)
-        fail("the first bus access after a fabric reset never completed");
-      else if (ahb_hrdata !== CARVE_DEFAULT)
-        fail($sformatf("first read of CARVE after a fabric reset expected 0x%08h seen 0x%08h", CARVE_DEFAULT, ahb_hrdata));
+    $display("fabric_reset: first transfer at each edge after the release");
+    for (int slot = 1; slot <= 5; slot++) begin
+      release_access(slot, '{1'b1, CLAMP, 3'd2, 32'h0000_1234}, value);
+      clamp_register = 32'h0000_1234;
+      expect_register(CLAMP, 32'h0000_1234, $sformatf("CLAMP after a write sampled at edge %0d after a fabric reset", slot));
+      release_access(slot, '{1'b0, CARVE, 3'd2, 32'h0}, value);
+      if (value !== CARVE_DEFAULT)
+        fail($sformatf("read of CARVE sampled at edge %0d after a fabric reset returned 0x%08h, expected 0x%08h",
+                       slot, value, CARVE_DEFAULT));
     end
 
     $display("fabric_reset: registers at their defaults, the core on its last snapshot");
@@ -2432,6 +2507,12 @@ module vfu_tb;
     end
     await_results();
     check_counters();
+
+    $display("fabric_reset: counter read held over the release");
+    release_access(2, '{1'b0, HEADERS, 3'd2, 32'h0}, value);
+    if (value !== headers_seen)
+      fail($sformatf("read of HEADERS sampled at edge 2 after a fabric reset returned %0d, expected %0d",
+                     value, headers_seen));
 
     $display("fabric_reset: a snapshot of the default registers");
     register_write(CTRL, 32'h1);
@@ -2643,6 +2724,63 @@ module vfu_tb;
   // Run: registers
   // =========================================================================
 
+  localparam bit [31:0] LATE_CARVE = 32'h0000_E253;
+  localparam bit [31:0] LATE_CLAMP = 32'h0000_28C4;
+  localparam int        LATE_AHEAD = 42;
+
+  // A COMMIT written after a header was accepted with BUSY at 0 must leave
+  // that header's frame on the previous snapshot. The frame's one pixel hits
+  // a fresh brick with class 3 at +120, which reads 40 under LATE_CLAMP. The
+  // COMMIT's address phase is sampled one or two hclk cycles after the delay.
+  task automatic late_commit(camera view, int trial, int delay, bit stalled);
+    bit [31:0]  carve = carve_register;
+    bit [31:0]  clamp = clamp_register;
+    bit [29:0]  brick = brick_in(trial % vfu_pkg::SLICES, 0, 110 + trial, 750, 750, 57);
+    int         evidence[CLASSES];
+    bit [319:0] data;
+    int         waited = 0;
+    string      when = $sformatf("COMMIT %0d cycles after a header accepted with BUSY at 0", delay);
+
+    foreach (evidence[c])
+      evidence[c] = c == 3 ? 120 : -120;
+    data = {pixel_bits(evidence, 0, 0, 0), aimed_pixel(view, brick, 0, evidence)};
+    register_write(CARVE, LATE_CARVE);
+    register_write(CLAMP, LATE_CLAMP);
+
+    // With results held, the beats ahead fill the reorder buffer, the output
+    // register and stages 2 to 10, so the header waits in the input register
+    probe_records.delete();
+    if (stalled) begin
+      when = {when, " and held in the front end"};
+      result_stop = 1;
+      queue_idle(LATE_AHEAD);
+    end
+    queue_header(view, 200 + trial);
+    queue_beat(data, 1'b0, 1'b0, 1'b1);
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!(pix_tvalid === 1'b1 && pix_tready === 1'b1 && pix_tuser === 1'b1) && waited < 4000);
+    if (waited >= 4000)
+      fail($sformatf("%s: the header was never accepted", when));
+    repeat (delay)
+      @(posedge clk);
+    register_write(CTRL, 32'h1);
+    await_transfer();
+    deliver(carve_register, clamp_register);
+    result_stop = 0;
+    await_results();
+
+    if (probe_records.size() != 1)
+      fail($sformatf("%s: %0d results of the frame's pixel beat arrived", when, probe_records.size()));
+    else if (probe_matches(LATE_CARVE, LATE_CLAMP, view.header, probe_records[0].seen, data))
+      fail($sformatf("%s: the frame took the new snapshot (pixel 0 value %0d, 120 expected)",
+                     when, $signed(probe_records[0].seen[44:37])));
+    else if (!probe_matches(carve, clamp, view.header, probe_records[0].seen, data))
+      fail($sformatf("%s: pixel 0 record 0x%012h matches neither snapshot", when, probe_records[0].seen[47:0]));
+    configure(carve, clamp);
+  endtask
+
   task automatic run_registers();
     access_t   list[$];
     bit [31:0] reads[$];
@@ -2650,6 +2788,8 @@ module vfu_tb;
     camera     view = directed_view(1600.0, 1488.0, 36.0);
     bit [29:0] brick = brick_in(3, 0, 90, 750, 750, 50);
     bit [11:0] unmapped[8] = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h034, 12'h100, 12'h7FC, 12'hFFC};
+    int        commit_delays[5] = '{0, 3, 20, 36, 45};
+    int        stalled_delays[3] = '{20, 400, 1000};
 
     $display("registers: reset values");
     expect_register(STATUS, 32'h0, "STATUS reset value");
@@ -2743,6 +2883,17 @@ module vfu_tb;
     for (int beat = 0; beat < 8; beat++)
       queue_pixels(aimed_random(view, brick, beat % 8), aimed_random(view, brick, 6));
     await_results();
+
+    $display("registers: COMMIT after a header accepted with BUSY at 0");
+    configure(carve_value(0, 0, 8), CLAMP_DEFAULT);
+    foreach (commit_delays[i])
+      late_commit(view, i, commit_delays[i], 0);
+    foreach (stalled_delays[i])
+      late_commit(view, $size(commit_delays) + i, stalled_delays[i], 1);
+
+    // the probe bricks are unknown to the model
+    pulse_core_reset(CORE_RESET_CYCLES);
+    await_ready();
 
     $display("registers: counters");
     begin
@@ -2884,6 +3035,7 @@ module vfu_tb;
     core_reset_edges = 0;
     core_release_edges = 0;
     core_in_reset = 1;
+    valid_reset_failed = 0;
     carve_register = CARVE_DEFAULT;
     clamp_register = CLAMP_DEFAULT;
     ready_low_total = 0;
