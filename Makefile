@@ -106,7 +106,7 @@ $(2)/drt.sum: $(2)/7_grt.odb flow/drt.tcl flow/libs.tcl flow/$(1).settings.tcl f
 $(2)/8_route.odb: $(2)/drt.sum
 	$$(call back_stage,$(1)) $$(PNR) flow/drt.tcl > $(2)/8_route.log 2>&1
 
-$(2)/eco.sum: $(2)/8_route.odb flow/eco.tcl flow/libs.tcl flow/$(1).settings.tcl flow/$(1).route_settings.tcl \
+$(2)/eco.sum: $(2)/8_route.odb flow/eco.tcl flow/budget_reference.tcl flow/libs.tcl flow/$(1).settings.tcl flow/$(1).route_settings.tcl \
               constraints/$(1).func.sdc $$(wildcard $$(TOOL_HOOKS)/$(1).eco.tcl) \
               $$(wildcard $$(TOOL_HOOKS)/$(1).revision_$$(REVISION).tcl) FORCE
 	$$(checksum)

@@ -51,7 +51,22 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 # the choice is the one that sign-off makes on the same layout.
 if {$eco_budgets_extracted} {
   set ::clock_tree_built 1
-  read_sdc constraints/$level.func.sdc
+  if {$eco_budget_corner ne ""} {
+    set ::budget_corner $eco_budget_corner
+    set source [open constraints/$level.func.sdc]
+    set text [read $source]
+    close $source
+    set helper "source /opt/signoff/sdc.tcl"
+    if {[string first $helper $text] < 0} {
+      error "constraints/$level.func.sdc does not source the budget helper"
+    }
+    set budgets [open $results/$eco_output.budgets.sdc w]
+    puts $budgets [string map [list $helper "$helper\nsource flow/budget_reference.tcl"] $text]
+    close $budgets
+    read_sdc $results/$eco_output.budgets.sdc
+  } else {
+    read_sdc constraints/$level.func.sdc
+  }
   set_propagated_clock [all_clocks]
 }
 report_stage $eco_output.before

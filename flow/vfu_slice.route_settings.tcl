@@ -31,6 +31,7 @@ set layer_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 # sign-off timing passes and a new slice layout would move the top's
 # placement (run route-3).
 set eco_budgets_extracted  0
+set eco_budget_corner      ""
 set eco_setup_margin       0
 
 # Revision B's hold buffers come from its own repairs on estimated wires,

@@ -35,3 +35,11 @@ set layer_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set eco_budgets_extracted  1
 set eco_setup_margin       8
 set eco_trim_hold          1
+
+# With SS and FF loaded, the reference register is the one nearest the mean
+# at both corners. On the first layout of run route-5 that was not the
+# register that sign-off takes at SS alone, one of the west region, and
+# every east output missed by up to 38 ps in flat timing though the repair
+# saw it met. The repair takes the slow corner's choice, as sign-off's setup
+# check does.
+set eco_budget_corner      SS
