@@ -26,7 +26,7 @@ still open are listed in section 9.
 The views of a revision are written by ``make handoff REVISION=a`` or
 ``make handoff REVISION=b`` into ``build/handoff/a/vfu_top`` or
 ``build/handoff/b/vfu_top``. They are taken from the final layout where the
-flow left it. For revision A that is the top of run grid-1, and for
+flow left it. For revision A that is the top of run route-5, and for
 revision B the top of run revb-5, which holds the slice of the same run. A
 missing layout stops the target rather than starting a layout run. The
 files are listed below.
@@ -91,8 +91,9 @@ mode, and each timing model inside a wrapper with the top's ports, clocked
 from the budget reference. ``make handoff-check-bad`` gives it a folder
 whose fast model is cut short and one without the typical parasitics, and
 must fail on both. Revision B's folder was built and read back on the
-revb-5 layout, and every view passed (run revb-5). The readback of revision
-A's folder is not yet kept in a run record.
+revb-5 layout, and every view passed (run revb-5). Revision A's folder was
+built and read back on the route-5 layout, and every view passed (run
+route-5).
 
 2. Outline and pins
 ===================
@@ -208,13 +209,15 @@ because the block's timing views and sign-off time each slice as a macro.
 Sign-off chooses the register at each corner. The hand-off constraints name
 one register for each clock, chosen over SS and FF together as the flow's
 final stage does, and these are listed below. They have not been compared
-with the registers that sign-off chose.
+with the registers that sign-off chose. The top's routed repair takes the
+register nearest the mean at SS alone, as sign-off's setup check does
+(run route-5).
 
 ======== ======== ======== =========================================================================
 Revision Clock    Layout   Reference clock pin
 ======== ======== ======== =========================================================================
-A        ``clk``  grid-1   ``u_front.g_pixel[0].u_lift.u_ray.g_axis[1].partial_q[100]$_DFFE_PP_/CLK``
-A        ``hclk`` grid-1   ``u_regfile.data_word[0]$_DFFE_PP_/CLK``
+A        ``clk``  route-5  ``u_result_merge.g_entry[28].u_entry.key[58]$_DFF_P_/CLK``
+A        ``hclk`` route-5  ``u_regfile.u_snapshot_send.u_acknowledge_sync.stage[0]$_DFF_P_/CLK``
 B        ``clk``  revb-5   ``u_front.evidence[42]$_DFFE_PP_/CLK``
 B        ``hclk`` revb-5   ``u_regfile.free_class[2]$_DFFE_PP_/CLK``
 ======== ======== ======== =========================================================================
@@ -234,8 +237,10 @@ and about 30 um of wire. The neighbouring blocks must drive each input at
 least as strongly, and load each output no more. Every port has its own
 buffer at the boundary.
 
-With these budgets revision A's top meets setup by 2.6 ps and hold by
-1.4 ps at sign-off in both modes (run grid-1). Revision B's top of run
+With these budgets revision A's top of run route-5 meets setup by 7.2 ps
+and hold by 7.2 ps in the flow's own timer, and flat timing across both
+levels meets setup by 0.3 ps (inside the slice) and hold by 7.2 ps, with
+every top port above 5 ps at SS (run route-5). Revision B's top of run
 revb-5 meets setup by 8.1 ps at SS and hold by 4.0 ps at FF in the flow's
 own timer, and flat timing across both levels meets setup by 2.9 ps and
 hold by 4.0 ps (run revb-5). Its sign-off timing is read by its whole run,
@@ -247,15 +252,15 @@ which had not ended when this was written.
 The two clocks are asynchronous, and every crossing between them lies
 inside the block. Their pins are listed below. The capacitance and the
 largest input transition that the model accepts are read from revision A's
-slow timing model (grid-1 layout). Revision B's ``hclk`` pin has 8.00 fF
+slow timing model (route-5 layout). Revision B's ``hclk`` pin has 8.00 fF
 in its slow model (revb-5 layout).
 
 ========== ================================ ===== ========= ======= ============== ========== ==========
 Pin        Place                            Layer Function  Shift   Uncertainty,   Pin cap.   Largest
                                                   period    period  setup and hold            transition
 ========== ================================ ===== ========= ======= ============== ========== ==========
-``clk``    south edge, x = 462.060 um       M5    689.6 ps  5 ns    20 and 8 ps    2.51 fF    319 ps
-``hclk``   south edge, x = 33.804 um        M5    2.5 ns    5 ns    75 and 8 ps    9.24 fF    308 ps
+``clk``    south edge, x = 462.060 um       M5    689.6 ps  5 ns    20 and 8 ps    2.50 fF    319 ps
+``hclk``   south edge, x = 33.804 um        M5    2.5 ns    5 ns    75 and 8 ps    1.47 fF    320 ps
 ========== ================================ ===== ========= ======= ============== ========== ==========
 
 ``clk`` lies in the middle of the central vertical channel (x = 456.084 to
@@ -263,36 +268,36 @@ Pin        Place                            Layer Function  Shift   Uncertainty,
 central vertical and horizontal channels. The tree is built to hold the
 slice clock pins and the top's port registers within 34 ps of their mean
 arrival (the specification, section 10.4). ``hclk`` lies at the west end of the south edge beside the AHB-Lite pins
-and feeds only the register file in the south-west corner, 128 registers
-(run flat-3). The constraints set no transition limit at the clock pins.
+and feeds only the register file in the south-west corner, 130 registers
+(run route-5). The constraints set no transition limit at the clock pins.
 The sign-off slew limit of 320 ps applies to every pin.
 
 In the shift mode both clock pins carry a 200 MHz shift clock with the
 same uncertainty as in the functional mode.
 
-The clock arrivals measured on the routed layouts (``make clock-skew``,
-run skew-1) are listed below, midway between early and late arrival at
-the pin, in the functional mode. The shift mode gives the same figures.
-Each slice's own registers follow its clock pin by its insertion delay,
-about 219 ps at SS and 145 ps at FF. Revision B's figures are those of its
-revb-5 layout, where the group of both levels is judged as well, and every
-slice clock pin has a buffer of its own beside it.
+The clock arrivals measured on the routed layouts (``make clock-skew``)
+are listed below, midway between early and late arrival at the pin, in
+the functional mode. The shift mode gives the same figures. Each slice's
+own registers follow its clock pin by its insertion delay, about 220 ps at
+SS and 147 ps at FF. Revision A's figures are those of its route-5 layout
+and revision B's those of its revb-5 layout. In revision B every slice
+clock pin has a buffer of its own beside it.
 
 ============================================ ======== =================== =================== ========
 Group                                        Revision SS, mean and skew   FF, mean and skew   Run
 ============================================ ======== =================== =================== ========
-Port registers of the top                    A        577.9 ps, 20.4 ps   390.1 ps, 24.1 ps   skew-1
-Slice clock pins                             A        350.7 ps, 33.4 ps   242.1 ps, 25.7 ps   skew-1
-Port registers of the slices                 A        569.4 ps, 56.0 ps   387.5 ps, 45.1 ps   skew-1
+Port registers of the top                    A        601.0 ps, 31.9 ps   408.2 ps, 33.4 ps   route-5
+Slice clock pins                             A        371.1 ps, 28.5 ps   255.9 ps, 28.2 ps   route-5
+Port registers of both levels                A        590.1 ps, 52.6 ps   401.5 ps, 47.9 ps   route-5
 Port registers of the top                    B        560.2 ps, 32.6 ps   380.6 ps, 24.3 ps   revb-5
 Slice clock pins                             B        326.3 ps, 27.7 ps   226.8 ps, 13.1 ps   revb-5
 Port registers of both levels                B        548.2 ps, 54.9 ps   372.7 ps, 36.1 ps   revb-5
-``clk`` at the budget reference register     A        578.6 ps            390.2 ps            flat-3
-``hclk`` at the budget reference register    A        88.0 ps             53.4 ps             flat-3
+``clk`` at the budget reference register     A        604.3 ps            411.2 ps            route-5
+``hclk`` at the budget reference register    A        114.0 ps            73.4 ps             route-5
 ============================================ ======== =================== =================== ========
 
 Every pin of these groups lies within 34 ps of its group's mean, the
-worst by 33.6 ps (a port register of ``u_slice5`` in the group of both
+worst by 30.5 ps (a port register of ``u_slice0`` in the group of both
 levels, revision A at SS). The timing models hold the insertion delay in
 their arcs, so the integrator balances ``clk`` only to the pin.
 
@@ -367,15 +372,13 @@ Bits         Clock     Chain
 39:38        ``hclk``  top chains 6 and 7
 ============ ========= ============================================
 
-The project's scan check shifted through all 40 chains, 128,994 flops, on
-the routed netlists of run route-1 (run checks-1). It has no record on the
-grid-1 layout. Revision B keeps revision A's chains and their order (runs
-revb-1, revb-3 and revb-5), and the same check shifted through all 40
-chains, 128,994 flops, on its revb-5 layout (run revb-5). In the shift mode the top met setup by 166.5 ps at SS
-at sign-off (run sign-off-top-3), and flat timing met setup by 149.9 ps at
-SS and hold by 1.0 ps at FF (run flat-3). Revision B's flat timing in the
-shift mode met setup by 198.3 ps at SS and hold by 4.0 ps at FF (run
-revb-5).
+The project's scan check shifted through all 40 chains, 129,057 flops, on
+the final netlists of run route-5. Revision B keeps revision A's chains and
+their order (runs revb-1 to revb-5), and the same check shifted through all
+40 chains, 128,994 flops, on its revb-5 layout (run revb-5). In the shift
+mode flat timing met setup by 199.1 ps at SS and hold by 7.2 ps at FF on
+revision A's route-5 layout, and setup by 198.3 ps and hold by 4.0 ps on
+revision B's revb-5 layout.
 
 7. Power
 ========
