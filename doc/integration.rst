@@ -15,10 +15,11 @@ and the result and eviction merges in its east region. Its core runs on
 revisions are built from one frozen netlist. Revision A has the full die,
 and revision B, the shorter die of the late change, gives up a strip along
 the north edge. The function, ports and registers are given in the
-specification and the interface description. Revision A is signed off at
-both levels (runs sign-off-slice-6 and sign-off-top-4). Revision B is not
-signed off until both of its levels pass whole sign-off runs, and the items
-still open are listed in section 9.
+specification and the interface description. Revision A's slice is signed
+off on the current RTL (run sign-off-slice-7). Revision A's top was laid
+out again after a repair of the top-level RTL (run route-5), and its whole
+sign-off run had not ended when this was written. Revision B is not signed
+off. The items still open are listed in section 9.
 
 1. Block and views
 ==================
@@ -27,7 +28,7 @@ The views of a revision are written by ``make handoff REVISION=a`` or
 ``make handoff REVISION=b`` into ``build/handoff/a/vfu_top`` or
 ``build/handoff/b/vfu_top``. They are taken from the final layout where the
 flow left it. For revision A that is the top of run route-5, and for
-revision B the top of run revb-5, which holds the slice of the same run. A
+revision B the top of run revb-6, which holds the slice of the same run. A
 missing layout stops the target rather than starting a layout run. The
 files are listed below.
 
@@ -91,7 +92,8 @@ mode, and each timing model inside a wrapper with the top's ports, clocked
 from the budget reference. ``make handoff-check-bad`` gives it a folder
 whose fast model is cut short and one without the typical parasitics, and
 must fail on both. Revision B's folder was built and read back on the
-revb-5 layout, and every view passed (run revb-5). Revision A's folder was
+revb-5 layout, before the top-level repair, and every view passed (run
+revb-5). It has not been read back on the revb-6 layout. Revision A's folder was
 built and read back on the route-5 layout, and every view passed (run
 route-5).
 
@@ -384,7 +386,7 @@ revision B's revb-5 layout.
 ========
 
 Each slice draws 93.6 mW on the workload, macros included (run
-sign-off-slice-6 on the route-2 slice), against the plan's estimate of 50
+sign-off-slice-7 on the route-2 slice), against the plan's estimate of 50
 to 65 mW. The sign-off command reads power at TT (run sign-off-slice-1).
 The top's sign-off draws that load for each slice at the middle of the
 slice's M6 supply straps when it reads the static drop (runs sign-off-top-3
@@ -396,33 +398,29 @@ the table below is an estimate.
 =============================================== ================== ================================
 Figure                                          Power              Run
 =============================================== ================== ================================
-Slice, on the workload                          93.6 mW            sign-off-slice-6
-Top's own cells, slices not counted             35.2 mW            sign-off-top-2 (route-2 layout)
-Whole block, revision A                         783.6 mW           sign-off-top-3 (route-4 layout)
-Whole block, revision A, grid-1 layout          783.6 mW           sign-off-top-4 (whole run)
+Slice, on the workload                          93.6 mW            sign-off-slice-7
+Whole block, revision A, route-5 layout         not yet read       sign-off-top-5 (not ended)
+Whole block, revision A, grid-1 layout          783.6 mW           sign-off-top-4 (before the repair)
 Slice, revision B, on the workload              94.1 mW            sign-off-slice-revb-3
-Whole block, revision B                         788.0 mW           sign-off-top-revb-3
+Whole block, revision B, revb-5 layout          788.0 mW           sign-off-top-revb-3 (before the repair)
 =============================================== ================== ================================
 
-Run grid-1 rebuilt the top from its power grid stage with the same
-placement, and its sign-off ran only the slack, electrical and IR checks.
-The top's whole run sign-off-top-4 read the block's power on that final
-layout.
+The grid-1 and revb-5 layouts were built before the top-level RTL repair.
+The block's power on the route-5 layout is read by the top's whole run.
 
 The static IR-drop limit is 3% of the supply on each rail, shared equally
 between the two levels, 1.5% inside a slice and 1.5% at the top, because
 the drops of the two levels add (the specification, section 10.5). The
-measured drops are listed below. The sum counts the top's drop of its
-whole run sign-off-top-4 on the final layout, which equals that of run
-grid-1 on the same layout.
+measured drops are listed below. The top's drop on the route-5 layout is
+read by its whole run, which had not ended when this was written, so the
+top's rows are those of the grid-1 layout before the repair.
 
 ===================== ======== ================== ================== ============================
 Level                 Share    VDD                VSS                Run
 ===================== ======== ================== ================== ============================
-Slice                 1.5%     0.72%              0.73%              sign-off-slice-6
-Top                   1.5%     1.00% (7.03 mV)    1.06% (7.41 mV)    grid-1
-Top, whole run        1.5%     1.005% (7.03 mV)   1.059% (7.41 mV)   sign-off-top-4
-Sum                   3%       1.73%              1.79%
+Slice                 1.5%     0.72%              0.73%              sign-off-slice-7
+Top, grid-1 layout    1.5%     1.005% (7.03 mV)   1.059% (7.41 mV)   sign-off-top-4
+Sum, grid-1 layout    3%       1.73%              1.79%
 ===================== ======== ================== ================== ============================
 
 Before run grid-1 aligned the M7 pairs with the slices' centre lines, the
@@ -448,12 +446,12 @@ bench runs are listed below.
 ====================================== ============== ============= ====================
 Figure                                 Measured       Limit         Run
 ====================================== ============== ============= ====================
-Pixels per cycle on the workload       0.827          at least 0.55 sign-off-top-3,
-                                                                    bench run workload
+Pixels per cycle on the workload       0.8266         at least 0.55 sign-off-slice-7,
+                                                                    gate-level run workload
 Pixel rate at 1.45 GHz                 1.20 Gpixel/s
-Bricks allocated a pixel (workload)    0.082          below 0.11    sign-off-top-3
-Latency of beats without stalls        26 cycles      at most 27    sign-off-top-3,
-                                                                    bench run latency
+Bricks allocated a pixel (workload)    0.0821         below 0.11    sign-off-slice-7
+Latency of beats without stalls        27 cycles      at most 27    sign-off-slice-7,
+                                                                    gate-level run latency
 ====================================== ============== ============= ====================
 
 With one lane a slice, pixels per lane cycle and pixels per cycle are the
@@ -466,10 +464,7 @@ events, and its latency is not bounded by a test (section 9).
 
 The items of the pending list of sign-off and of the open list in the
 Barcoo-VFU overview (section Status) are listed below, with the figure and
-the run behind each. Only the first stands in the pending list. Four items
-that the overview listed before revision A's whole runs (the levels
-check, the top's IR drop, flat hold and the top's whole run) are now
-closed, and their rows say by which run.
+the run behind each.
 
 .. list-table::
    :header-rows: 1
@@ -478,6 +473,21 @@ closed, and their rows say by which run.
    * - Item
      - Figure
      - Run
+   * - Whole sign-off run of revision A's top on the repaired RTL
+     - Not ended when this was written. The route-5 layout passes the
+       project's checks (flat timing +0.3 ps setup inside the slice and
+       +7.2 ps hold, equivalence, scan shift, clock arrival, hand-off
+       readback). Revision A's top was signed off before the repair on the
+       grid-1 layout (run sign-off-top-4), which no longer stands.
+     - route-5, sign-off-top-5
+   * - Placed timing of the top
+     - -91.3 ps at SS in the placement stage, against -35 ps. The routed
+       top closes.
+     - route-5
+   * - Fall of the output valids after ``rst_n``
+     - About 1.2 ns at SS from the pin to the enables in the east region,
+       bounded at two core periods.
+     - route-5
    * - Routed slack of the slice in the flow's own timer
      - Setup -4.1 ps at SS on ``scan_out[2]`` and ``credit_out[6]``, hold
        +0.9 ps at FF, where sign-off's timing of the same layout passes at
@@ -486,54 +496,20 @@ closed, and their rows say by which run.
        register's arrival differently. A flow change that brings the ports
        within 1.8 ps of sign-off is proposed and not applied.
      - route-2, timer-1
-   * - Levels check of the top
-     - Closed. The slice's whole run passes every check, the gate-level
-       runs 24 of 24 with an 80-minute limit a run, and the top's whole run
-       read it and passed its levels check.
-     - sign-off-slice-6, sign-off-top-4
-   * - Whole sign-off run of the top on the grid-1 layout
-     - Closed. SIGNOFF PASS: DRC and LVS clean, gate-level runs 24 of 24,
-       power 783.6 mW on the workload, setup +2.6 ps and hold +1.4 ps.
-     - sign-off-top-4
-   * - Static IR drop of the top
-     - Closed. 1.005% on VDD and 1.059% on VSS on the final layout, within
-       the top's 1.5% share, and row R18 of the design review is closed on
-       it.
-     - grid-1, sign-off-top-4
-   * - Flat hold at FF, functional mode
-     - The overview lists a miss of 13.0 ps on ``res_tready``, which is
-       fixed. Counted from the top's own reference register, flat hold is
-       +1.0 ps and every session passes. Revision B's flat timing passes
-       too, with setup +2.9 ps at SS and hold +4.0 ps at FF.
-     - flat-3, revb-5
    * - CPU time of the testbench
-     - The twelve runs took 34.6 s before the checks of rows R22, R23 and
-       R25 were added, and 73.1 s and 91.8 s with them on a loaded machine,
-       against the 40 s budget.
-     - sign-off-slice-3, sign-off-slice-6, sign-off-top-4
-   * - Latency of beats that allocate a brick
-     - Closed. Bench run latency bounds 48 beats whose hits allocate to
-       27 cycles (27 measured) and resident beats to 26 (the design
-       review, row R25).
-     - testbench of commit 8eaaa3a, sign-off-top-4
+     - The twelve runs took 53 s, against the 40 s budget.
+     - sign-off-slice-7
    * - Revision B
-     - Rebuilt from revision A's final netlists with buffering and sizing
-       only. The slice of run revb-5 passes its whole run (setup +7.9 ps,
-       hold +6.9 ps, IR drop 0.72% and 0.74%, frozen logic unchanged, the
-       workload at 0.8266 pixels per lane cycle and latency 27 in the
-       gate-level runs). The top's project checks (clock arrival,
-       equivalence, flat timing, scan shift, pins and hand-off) pass on
-       the revb-5 layout. The top's whole run on it passed LVS, DRC,
-       the gate-level runs and timing (setup +13.6 ps, hold +5.1 ps) and
-       failed static IR drop on VSS (2.19% against the 1.5% share) and the
-       port buffer check on ``scan_out[39]``, so revision B is not signed
-       off.
-     - revb-5, sign-off-slice-revb-3, sign-off-top-revb-3
+     - Rebuilt from revision A's route-5 netlists with buffering and sizing
+       only, with the same pins. Its top misses setup by 21.5 ps in the
+       flow, because ``u_slice4``'s clock pin arrives 58 ps after the mean
+       of the slice clock pins. Neither level has had a whole run on the
+       repaired RTL. Before the repair its slice passed its whole run, and
+       its top failed static IR drop on VSS (2.19% against the 1.5% share)
+       and the port buffer check on ``scan_out[39]``, which are not mended.
+       Revision B is not signed off.
+     - revb-6, sign-off-slice-revb-3, sign-off-top-revb-3
    * - Revision B in continuous integration
      - Continuous integration builds revision A only. Revision B is built
        with ``make REVISION=b`` after revision A.
      - none
-
-The figures still to be measured for this datasheet are revision B's
-top's IR drop and port buffers on a layout that passes, which the next
-whole run of its top gives.

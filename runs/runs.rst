@@ -82,6 +82,13 @@ sign-off  vfu_slice    sign-off   +7.9             n/a                +6.9   n/a
 revb-5    vfu_top      repair     +8.1             0                  +4.0   n/a      0     see record       commit 726bde7, revision B, three rounds
 sign-off  vfu_top      sign-off   +13.6            n/a                +5.1   n/a      0     see record       revb-5 top, whole, IR and port buffer failed
 mutants-4 vfu_slice    bench      n/a              n/a                n/a    n/a      n/a   n/a              commit d1496a9, 30 of 30 mutants caught
+route-5   vfu_top      placement  -91.3 (clk)      -9,182             n/a    n/a      n/a   see record       commit 17a1efe, repaired top RTL
+route-5   vfu_top      route      -123.7           -19,881            +7.2   1,239    0     see record       commit 17a1efe
+route-5   vfu_top      repair     +7.2             0                  +7.2   n/a      0     see record       commit 17a1efe, SS budget reference
+route-5   both         route      +0.3             see record         +7.2   n/a      n/a   n/a              route-5 layouts, flat timing
+sign-off  vfu_slice    sign-off   +5.4             n/a                +8.3   n/a      0     10,449           commit 17a1efe, whole run, SIGNOFF PASS
+revb-6    vfu_top      route      -145.2           -8,860             -38.5  see r.   0     see record       commit 17a1efe, revision B
+revb-6    vfu_top      repair     -21.5            -1,481             +8.2   n/a      0     see record       commit 17a1efe, revision B, three rounds
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,
@@ -94,5 +101,6 @@ The records of these runs are in this folder: ``synth_1.rst``,
 ``mutants_slice_3.rst``, ``signoff_slice_3.rst``, ``signoff_slice_4.rst``,
 ``revb_1.rst``, ``grid_1.rst``, ``flat_3.rst``, ``timer_1.rst``, ``skew_1.rst``, ``signoff_slice_5.rst``, ``revb_2.rst``, ``signoff_slice_6.rst``, ``checks_3.rst``, ``signoff_top_4.rst``, ``timer_2.rst``, ``revb_3.rst``,
 ``signoff_slice_revb_2.rst``, ``signoff_top_revb.rst``, ``revb_4.rst``,
-``revb_5.rst``, ``signoff_slice_revb_3.rst``, ``signoff_top_revb_3.rst``
-and ``mutants_slice_4.rst``.
+``revb_5.rst``, ``signoff_slice_revb_3.rst``, ``signoff_top_revb_3.rst``,
+``mutants_slice_4.rst``, ``route_5.rst``, ``signoff_slice_7.rst`` and
+``revb_6.rst``.
