@@ -92,8 +92,7 @@ mode, and each timing model inside a wrapper with the top's ports, clocked
 from the budget reference. ``make handoff-check-bad`` gives it a folder
 whose fast model is cut short and one without the typical parasitics, and
 must fail on both. Revision B's folder was built and read back on the
-revb-5 layout, before the top-level repair, and every view passed (run
-revb-5). It has not been read back on the revb-6 layout. Revision A's folder was
+revb-6 layout, and every view passed (run revb-6). Revision A's folder was
 built and read back on the route-5 layout, and every view passed (run
 route-5).
 
@@ -105,15 +104,15 @@ route-5).
 
 The outlines of the two revisions are listed below, with the run that made
 the top's layout. The slice is that of run route-2 in revision A and that
-of run revb-5 in revision B. Revision B keeps the width and the south edge
+of run revb-6 in revision B. Revision B keeps the width and the south edge
 and lowers the north edge by 24.84 um. Both outlines are derived in the
 specification, sections 10.1 and 10.6.
 
 ========== ====================== ================ ==========
 Revision   Die                    Area             Layout
 ========== ====================== ================ ==========
-A          901.692 x 409.860 um   369,567 um2      grid-1
-B          901.692 x 385.020 um   347,169 um2      revb-5
+A          901.692 x 409.860 um   369,567 um2      route-5
+B          901.692 x 385.020 um   347,169 um2      revb-6
 ========== ====================== ================ ==========
 
 2.2 Signal pins
@@ -138,7 +137,7 @@ The two pin lists were compared name by name. The 596 pins of the west,
 east and south edges keep their layer and coordinates exactly in revision
 B. The 131 north pins keep their layer, their x coordinates and their
 order, and move down with the edge by 24.84 um, from y = 409.610 um to
-y = 384.770 um. Runs revb-1 to revb-3 and revb-5 found the same with
+y = 384.770 um. Runs revb-1 to revb-3, revb-5 and revb-6 found the same with
 ``make compare-pins`` on the final DEFs. The name-by-name comparison of
 the pin lists was made on the revb-2 layout's list.
 
@@ -220,8 +219,8 @@ Revision Clock    Layout   Reference clock pin
 ======== ======== ======== =========================================================================
 A        ``clk``  route-5  ``u_result_merge.g_entry[28].u_entry.key[58]$_DFF_P_/CLK``
 A        ``hclk`` route-5  ``u_regfile.u_snapshot_send.u_acknowledge_sync.stage[0]$_DFF_P_/CLK``
-B        ``clk``  revb-5   ``u_front.evidence[42]$_DFFE_PP_/CLK``
-B        ``hclk`` revb-5   ``u_regfile.free_class[2]$_DFFE_PP_/CLK``
+B        ``clk``  revb-6   ``u_front.u_coalesce.update[100]$_DFFE_PP_/CLK``
+B        ``hclk`` revb-6   ``u_regfile.free_class[0]$_DFFE_PP_/CLK``
 ======== ======== ======== =========================================================================
 
 The SoC's clock tree should therefore treat the ``clk`` and ``hclk`` pins
@@ -243,10 +242,8 @@ With these budgets revision A's top of run route-5 meets setup by 7.2 ps
 and hold by 7.2 ps in the flow's own timer, and flat timing across both
 levels meets setup by 0.3 ps (inside the slice) and hold by 7.2 ps, with
 every top port above 5 ps at SS (run route-5). Revision B's top of run
-revb-5 meets setup by 8.1 ps at SS and hold by 4.0 ps at FF in the flow's
-own timer, and flat timing across both levels meets setup by 2.9 ps and
-hold by 4.0 ps (run revb-5). Its sign-off timing is read by its whole run,
-which had not ended when this was written.
+revb-6 misses setup by 21.5 ps at SS in the flow's own timer, with hold
+met by 8.2 ps at FF, because one slice clock pin arrives late (section 4).
 
 4. Clocks
 =========
@@ -254,8 +251,8 @@ which had not ended when this was written.
 The two clocks are asynchronous, and every crossing between them lies
 inside the block. Their pins are listed below. The capacitance and the
 largest input transition that the model accepts are read from revision A's
-slow timing model (route-5 layout). Revision B's ``hclk`` pin has 8.00 fF
-in its slow model (revb-5 layout).
+slow timing model (route-5 layout). Revision B's ``hclk`` pin has 8.07 fF
+in its slow model (revb-6 layout).
 
 ========== ================================ ===== ========= ======= ============== ========== ==========
 Pin        Place                            Layer Function  Shift   Uncertainty,   Pin cap.   Largest
@@ -282,8 +279,10 @@ are listed below, midway between early and late arrival at the pin, in
 the functional mode. The shift mode gives the same figures. Each slice's
 own registers follow its clock pin by its insertion delay, about 220 ps at
 SS and 147 ps at FF. Revision A's figures are those of its route-5 layout
-and revision B's those of its revb-5 layout. In revision B every slice
-clock pin has a buffer of its own beside it.
+and revision B's those of its revb-6 layout. In revision B every slice
+clock pin has a buffer of its own beside it, and the wire that feeds
+``u_slice4``'s buffer was routed 355 um long for a 129 um run, so that pin
+arrives 58 ps after the mean and revision B misses the window.
 
 ============================================ ======== =================== =================== ========
 Group                                        Revision SS, mean and skew   FF, mean and skew   Run
@@ -291,16 +290,17 @@ Group                                        Revision SS, mean and skew   FF, me
 Port registers of the top                    A        601.0 ps, 31.9 ps   408.2 ps, 33.4 ps   route-5
 Slice clock pins                             A        371.1 ps, 28.5 ps   255.9 ps, 28.2 ps   route-5
 Port registers of both levels                A        590.1 ps, 52.6 ps   401.5 ps, 47.9 ps   route-5
-Port registers of the top                    B        560.2 ps, 32.6 ps   380.6 ps, 24.3 ps   revb-5
-Slice clock pins                             B        326.3 ps, 27.7 ps   226.8 ps, 13.1 ps   revb-5
-Port registers of both levels                B        548.2 ps, 54.9 ps   372.7 ps, 36.1 ps   revb-5
+Port registers of the top                    B        573.0 ps, 26.8 ps   388.5 ps, 20.5 ps   revb-6
+Slice clock pins                             B        351.5 ps, 84.1 ps   246.3 ps, 81.9 ps   revb-6
+Port registers of both levels                B        572.2 ps, 106.9 ps  391.0 ps, 100.3 ps  revb-6
 ``clk`` at the budget reference register     A        604.3 ps            411.2 ps            route-5
 ``hclk`` at the budget reference register    A        114.0 ps            73.4 ps             route-5
 ============================================ ======== =================== =================== ========
 
-Every pin of these groups lies within 34 ps of its group's mean, the
-worst by 30.5 ps (a port register of ``u_slice0`` in the group of both
-levels, revision A at SS). The timing models hold the insertion delay in
+In revision A every pin of these groups lies within 34 ps of its group's
+mean, the worst by 30.5 ps (a port register of ``u_slice0`` in the group of
+both levels, at SS). Revision B misses the window by up to 35 ps (a port
+register of ``u_slice4``, 69.0 ps from the mean at SS). The timing models hold the insertion delay in
 their arcs, so the integrator balances ``clk`` only to the pin.
 
 5. Resets

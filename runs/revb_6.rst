@@ -37,8 +37,12 @@ clock arrival check fails at every corner and in both modes:
 The clock-tree stage had the slice clock pins within 28 ps of its target
 (636.1 ps estimated for ``u_slice4`` against a target of 642.1 ps). Its
 leaf buffer was moved beside the west tap's root, 129 um from the pin
-buffer at the slice's west edge, as for ``u_slice5`` (115 um). The cause
-of the 58 ps after routing has not been found.
+buffer at the slice's west edge, as for ``u_slice5`` (115 um). After
+routing, the pin buffer of ``u_slice4`` reads 115.9 ps at SS from the
+leaf's output, against 36.6 ps for ``u_slice5``, because the router took
+that net 355 um long (253 um on M7 and 102 um on M6) where the straight
+run is 129 um, while ``u_slice5``'s net is 117 um. Why the router detoured
+that net, and the fix, are still open.
 
 ============================== ==================== ====================
 Figure                         Run revb-5           Run revb-6
@@ -57,5 +61,8 @@ Both final netlists of revision B are equivalent to the RTL
    prove: vfu_slice PASS (RTL to build/vfu_slice/1_synth.v and to build/revb/vfu_slice/9_final.v)
    prove: vfu_top PASS (RTL to build/vfu_top/1_synth.v and to build/revb/vfu_top/9_final.v)
 
-Revision B's flat timing, scan shift, hand-off readback and whole sign-off
-runs were not run on this layout.
+The hand-off folder of revision B (``make REVISION=b handoff
+handoff-check``) was built from this layout and every view read back
+(``handoff_check: PASS build/handoff/b/vfu_top, 0 failed``). Revision B's
+flat timing, scan shift and whole sign-off runs were not run on this
+layout.
