@@ -132,10 +132,8 @@ allocated while ``evict_ready`` is low. The same sequence runs alone as
      - Each multiply-add is one tree cut by a register over two cycles, and
        argmax compares all 105 pairs at once.
      - placed timing at SS, then sign-off timing of both levels
-     - closed at the slice (+5.4 ps at SS, run sign-off-slice-7). The top
-       passed at +2.6 ps on its grid-1 layout (run sign-off-top-4), and its
-       route-5 layout passes flat timing at +0.3 ps (run route-5) while its
-       whole run is pending
+     - closed. Sign-off setup slack at SS is +5.4 ps in the slice (run
+       sign-off-slice-7) and +7.4 ps at the top (run sign-off-top-5)
    * - R12
      - A fabric reset while the core captures a snapshot gives the core
        defaults or a mixture, and a core reset alone returns the core's
@@ -200,9 +198,9 @@ allocated while ``evict_ready`` is low. The same sequence runs alone as
        and logic on the workload, as a macro load on its supply pins, and
        the 3% limit is shared equally between the two levels (10.5).
      - sign-off IR drop at the top
-     - open on the route-5 layout, whose whole run is pending. The grid-1
-       layout read 1.005% on VDD and 1.059% on VSS against the top's 1.5%
-       share (run sign-off-top-4), 1.73% and 1.79% with the slice's drop
+     - closed. 1.10% on VDD and 1.29% on VSS against the top's 1.5%
+       share in the top's whole run on the route-5 layout (run
+       sign-off-top-5), 1.82% and 2.02% with the slice's drop
    * - R19
      - Two hits of one beat, in the same lane of two columns, need one
        result slot in one cycle. Four such beats make the last result four

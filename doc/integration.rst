@@ -15,11 +15,10 @@ and the result and eviction merges in its east region. Its core runs on
 revisions are built from one frozen netlist. Revision A has the full die,
 and revision B, the shorter die of the late change, gives up a strip along
 the north edge. The function, ports and registers are given in the
-specification and the interface description. Revision A's slice is signed
-off on the current RTL (run sign-off-slice-7). Revision A's top was laid
-out again after a repair of the top-level RTL (run route-5), and its whole
-sign-off run had not ended when this was written. Revision B is not signed
-off. The items still open are listed in section 9.
+specification and the interface description. Revision A is signed off at
+both levels on the current RTL (runs sign-off-slice-7 and sign-off-top-5,
+top layout of run route-5). Revision B is not signed off. The items still
+open are listed in section 9.
 
 1. Block and views
 ==================
@@ -238,10 +237,10 @@ and about 30 um of wire. The neighbouring blocks must drive each input at
 least as strongly, and load each output no more. Every port has its own
 buffer at the boundary.
 
-With these budgets revision A's top of run route-5 meets setup by 7.2 ps
-and hold by 7.2 ps in the flow's own timer, and flat timing across both
-levels meets setup by 0.3 ps (inside the slice) and hold by 7.2 ps, with
-every top port above 5 ps at SS (run route-5). Revision B's top of run
+With these budgets revision A's top of run route-5 meets setup by 7.4 ps
+at SS and hold by 5.7 ps at FF at sign-off in both modes (run
+sign-off-top-5), and flat timing across both levels meets setup by 0.3 ps
+(inside the slice) and hold by 7.2 ps (run route-5). Revision B's top of run
 revb-6 misses setup by 21.5 ps at SS in the flow's own timer, with hold
 met by 8.2 ps at FF, because one slice clock pin arrives late (section 4).
 
@@ -399,28 +398,24 @@ the table below is an estimate.
 Figure                                          Power              Run
 =============================================== ================== ================================
 Slice, on the workload                          93.6 mW            sign-off-slice-7
-Whole block, revision A, route-5 layout         not yet read       sign-off-top-5 (not ended)
-Whole block, revision A, grid-1 layout          783.6 mW           sign-off-top-4 (before the repair)
+Whole block, revision A, route-5 layout         784.8 mW           sign-off-top-5
 Slice, revision B, on the workload              94.1 mW            sign-off-slice-revb-3
 Whole block, revision B, revb-5 layout          788.0 mW           sign-off-top-revb-3 (before the repair)
 =============================================== ================== ================================
 
-The grid-1 and revb-5 layouts were built before the top-level RTL repair.
-The block's power on the route-5 layout is read by the top's whole run.
+The revb-5 layout was built before the top-level RTL repair.
 
 The static IR-drop limit is 3% of the supply on each rail, shared equally
 between the two levels, 1.5% inside a slice and 1.5% at the top, because
 the drops of the two levels add (the specification, section 10.5). The
-measured drops are listed below. The top's drop on the route-5 layout is
-read by its whole run, which had not ended when this was written, so the
-top's rows are those of the grid-1 layout before the repair.
+measured drops are listed below.
 
 ===================== ======== ================== ================== ============================
 Level                 Share    VDD                VSS                Run
 ===================== ======== ================== ================== ============================
 Slice                 1.5%     0.72%              0.73%              sign-off-slice-7
-Top, grid-1 layout    1.5%     1.005% (7.03 mV)   1.059% (7.41 mV)   sign-off-top-4
-Sum, grid-1 layout    3%       1.73%              1.79%
+Top                   1.5%     1.10% (7.70 mV)    1.29% (9.05 mV)    sign-off-top-5
+Sum                   3%       1.82%              2.02%
 ===================== ======== ================== ================== ============================
 
 Before run grid-1 aligned the M7 pairs with the slices' centre lines, the
@@ -474,12 +469,9 @@ the run behind each.
      - Figure
      - Run
    * - Whole sign-off run of revision A's top on the repaired RTL
-     - Not ended when this was written. The route-5 layout passes the
-       project's checks (flat timing +0.3 ps setup inside the slice and
-       +7.2 ps hold, equivalence, scan shift, clock arrival, hand-off
-       readback). Revision A's top was signed off before the repair on the
-       grid-1 layout (run sign-off-top-4), which no longer stands.
-     - route-5, sign-off-top-5
+     - Closed. SIGNOFF PASS with setup +7.4 ps, hold +5.7 ps, IR drop
+       1.10% and 1.29%, and block power 784.8 mW.
+     - sign-off-top-5
    * - Placed timing of the top
      - -91.3 ps at SS in the placement stage, against -35 ps. The routed
        top closes.

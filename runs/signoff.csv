@@ -44,19 +44,19 @@ vfu_top,bench_latency_cycles,27
 vfu_top,bench_pixels_per_lane_cycle,0.8266
 vfu_top,bench_split_rate,0.2961
 vfu_top,bench_stall_share,0.5865
-vfu_top,cell_area_um2,12995.2
+vfu_top,cell_area_um2,13146
 vfu_top,core_area_um2,368152
 vfu_top,die_area_um2,369567
-vfu_top,excepted_endpoints,1462
-vfu_top,exceptions,16
-vfu_top,hold_slack_ns,0.001409
-vfu_top,max_delays_ns,5.6896
+vfu_top,excepted_endpoints,1474
+vfu_top,exceptions,17
+vfu_top,hold_slack_ns,0.005696
+vfu_top,max_delays_ns,7.0688
 vfu_top,period_ns,0.6896
-vfu_top,power_mw,783.549
-vfu_top,setup_slack_ns,0.002564
-vfu_top,synth_cells,65194
-vfu_top,timed_endpoints,85522
-vfu_top,wire_length_um,1.05935e+06
+vfu_top,power_mw,784.837
+vfu_top,setup_slack_ns,0.007437
+vfu_top,synth_cells,65503
+vfu_top,timed_endpoints,85802
+vfu_top,wire_length_um,1.06513e+06
 vfu_top_revb,bench_allocation_rate,0.0821
 vfu_top_revb,bench_cycles,72314
 vfu_top_revb,bench_evicted_bricks,3781
