@@ -399,7 +399,7 @@ Figure                                          Power              Run
 =============================================== ================== ================================
 Slice, on the workload                          93.6 mW            sign-off-slice-7
 Whole block, revision A, route-5 layout         784.8 mW           sign-off-top-5
-Slice, revision B, on the workload              94.1 mW            sign-off-slice-revb-3
+Slice, revision B, on the workload              94.1 mW            sign-off-slice-revb-4
 Whole block, revision B, revb-5 layout          788.0 mW           sign-off-top-revb-3 (before the repair)
 =============================================== ================== ================================
 
@@ -422,8 +422,8 @@ Before run grid-1 aligned the M7 pairs with the slices' centre lines, the
 top's drop was 2.06% on VDD and 2.11% on VSS (run sign-off-top-3). The
 top's drop is set by the via array and the short M6 stub at each slice's
 centre, about 3 mA each. Revision B's slice drops 0.72% on VDD and 0.74%
-on VSS (run sign-off-slice-revb-3). Its top drops 1.25% on VDD and 2.19%
-on VSS (run sign-off-top-revb-3), so VSS misses the top's 1.5% share at a
+on VSS (run sign-off-slice-revb-4). Its top dropped 1.25% on VDD and 2.19%
+on VSS on the revb-5 layout (run sign-off-top-revb-3), so VSS misses the top's 1.5% share at a
 cluster of clock buffers on the east edge of the channel between
 ``u_slice0`` and ``u_slice1``, and the sum on VSS is 2.93%, under 3% but
 not within the shares.
@@ -495,12 +495,12 @@ the run behind each.
      - Rebuilt from revision A's route-5 netlists with buffering and sizing
        only, with the same pins. Its top misses setup by 21.5 ps in the
        flow, because ``u_slice4``'s clock pin arrives 58 ps after the mean
-       of the slice clock pins. Neither level has had a whole run on the
-       repaired RTL. Before the repair its slice passed its whole run, and
+       of the slice clock pins. Its slice passes its whole run on the
+       repaired RTL. Its top has had no whole run on it. Before the repair
        its top failed static IR drop on VSS (2.19% against the 1.5% share)
        and the port buffer check on ``scan_out[39]``, which are not mended.
        Revision B is not signed off.
-     - revb-6, sign-off-slice-revb-3, sign-off-top-revb-3
+     - revb-6, sign-off-slice-revb-4, sign-off-top-revb-3
    * - Revision B in continuous integration
      - Continuous integration builds revision A only. Revision B is built
        with ``make REVISION=b`` after revision A.
