@@ -240,16 +240,40 @@ for {set round 0} {$round < 12} {incr round} {
 # pin alone is therefore moved beside its own driver, to drive the long wire
 # by itself, and every slice clock pin gets a buffer of its own beside it,
 # so that the slew at the pin stays sharp.
+#
+# The slices of column 0 are fed from the trunk's west arm instead, by a
+# leaf placed in the channel beside the slice's west edge. Their straight
+# runs from the west tap's tree lie along the west region's east edge, whose
+# vertical tracks the region's own wiring mostly takes, and the router took
+# u_slice4's feed 355 um round the die's north-west for a 129 um run (run
+# revb-6). From the channel the lower slice's wire runs down over the slice
+# on M7, which the slice leaves free, and round its corner to the pin. These
+# leaves stand two buffers earlier in the tree, and the balance below pads
+# them up to the target.
 if {$revision eq "b"} {
+  set west_arm   [$block findNet clock_tap_west_arm]
+  set channel_lo [expr {$core_margin + $slice_height}]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm clk]
     set net [$iterm getNet]
     set leaf [[$net getFirstOutput] getInst]
     set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+    set box [$iterm getBBox]
+    set pin_x [expr {[$box xMin] / double($dbu)}]
+    set pin_y [expr {[$box yMin] / double($dbu)}]
+    set west_column [expr {abs($pin_x - $west_width) < 1.0}]
     if {[llength [$net getITerms]] == 2 && [string match BUF* [[$leaf getMaster] getName]] && $driver ne "NULL"} {
-      $leaf setLocation {*}[[$driver getInst] getLocation]
-      puts "clock slices: [$leaf getName] of [$inst getName] moved beside [[$driver getInst] getName]"
+      if {$west_column} {
+        reconnect [$leaf findITerm A] $west_arm
+        set y [expr {$pin_y < $channel_lo ? $channel_lo + $row_height : $channel_lo + $channel_y - 2 * $row_height}]
+        $leaf setLocation [expr {round(round(($west_width + 4.0) / $site_width) * $site_width * $dbu)}] \
+          [expr {round($y * $dbu)}]
+        puts "clock slices: [$leaf getName] of [$inst getName] hung on [$west_arm getName] in the channel"
+      } else {
+        $leaf setLocation {*}[[$driver getInst] getLocation]
+        puts "clock slices: [$leaf getName] of [$inst getName] moved beside [[$driver getInst] getName]"
+      }
     }
     pad_pin $iterm "[$inst getName]_clock_pin"
     set box    [$iterm getBBox]
@@ -277,6 +301,13 @@ for {set round 0} {$round < 12} {incr round} {
     lappend report [format {%s %.1f} [$inst getName] $arrival]
     if {$target - $arrival < 12.0} continue
     pad_pin $iterm "[$inst getName]_clock_pad$round"
+    # In revision B a pad stands beside the slice's pin buffer, at the pin,
+    # not at the slice's origin, where it joined the channel crossing's
+    # clock buffers (run sign-off-top-revb-3).
+    if {$revision eq "b"} {
+      set pin_buffer [$block findInst "[$inst getName]_clock_pin_buffer"]
+      [$block findInst "[$inst getName]_clock_pad${round}_buffer"] setLocation {*}[$pin_buffer getLocation]
+    }
     incr padded
   }
   puts "clock slices: target [format %.1f $target], $report"
