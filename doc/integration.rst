@@ -17,8 +17,9 @@ and revision B, the shorter die of the late change, gives up a strip along
 the north edge. The function, ports and registers are given in the
 specification and the interface description. Revision A is signed off at
 both levels on the current RTL (runs sign-off-slice-7 and sign-off-top-5,
-top layout of run route-5). Revision B is not signed off. The items still
-open are listed in section 9.
+top layout of run route-5), and so is revision B (runs
+sign-off-slice-revb-4 and sign-off-top-revb-4, top layout of run revb-7).
+The items still open are listed in section 9.
 
 1. Block and views
 ==================
@@ -27,7 +28,7 @@ The views of a revision are written by ``make handoff REVISION=a`` or
 ``make handoff REVISION=b`` into ``build/handoff/a/vfu_top`` or
 ``build/handoff/b/vfu_top``. They are taken from the final layout where the
 flow left it. For revision A that is the top of run route-5, and for
-revision B the top of run revb-6, which holds the slice of the same run. A
+revision B the top of run revb-7, which holds the slice of run revb-6. A
 missing layout stops the target rather than starting a layout run. The
 files are listed below.
 
@@ -91,7 +92,7 @@ mode, and each timing model inside a wrapper with the top's ports, clocked
 from the budget reference. ``make handoff-check-bad`` gives it a folder
 whose fast model is cut short and one without the typical parasitics, and
 must fail on both. Revision B's folder was built and read back on the
-revb-6 layout, and every view passed (run revb-6). Revision A's folder was
+revb-7 layout, and every view passed (run revb-7). Revision A's folder was
 built and read back on the route-5 layout, and every view passed (run
 route-5).
 
@@ -111,7 +112,7 @@ specification, sections 10.1 and 10.6.
 Revision   Die                    Area             Layout
 ========== ====================== ================ ==========
 A          901.692 x 409.860 um   369,567 um2      route-5
-B          901.692 x 385.020 um   347,169 um2      revb-6
+B          901.692 x 385.020 um   347,169 um2      revb-7
 ========== ====================== ================ ==========
 
 2.2 Signal pins
@@ -136,7 +137,7 @@ The two pin lists were compared name by name. The 596 pins of the west,
 east and south edges keep their layer and coordinates exactly in revision
 B. The 131 north pins keep their layer, their x coordinates and their
 order, and move down with the edge by 24.84 um, from y = 409.610 um to
-y = 384.770 um. Runs revb-1 to revb-3, revb-5 and revb-6 found the same with
+y = 384.770 um. Runs revb-1 to revb-3 and revb-5 to revb-7 found the same with
 ``make compare-pins`` on the final DEFs. The name-by-name comparison of
 the pin lists was made on the revb-2 layout's list.
 
@@ -218,8 +219,8 @@ Revision Clock    Layout   Reference clock pin
 ======== ======== ======== =========================================================================
 A        ``clk``  route-5  ``u_result_merge.g_entry[28].u_entry.key[58]$_DFF_P_/CLK``
 A        ``hclk`` route-5  ``u_regfile.u_snapshot_send.u_acknowledge_sync.stage[0]$_DFF_P_/CLK``
-B        ``clk``  revb-6   ``u_front.u_coalesce.update[100]$_DFFE_PP_/CLK``
-B        ``hclk`` revb-6   ``u_regfile.free_class[0]$_DFFE_PP_/CLK``
+B        ``clk``  revb-7   ``u_front.u_dispatch.record_south[534]$_DFF_P_/CLK``
+B        ``hclk`` revb-7   ``u_regfile.free_class[0]$_DFFE_PP_/CLK``
 ======== ======== ======== =========================================================================
 
 The SoC's clock tree should therefore treat the ``clk`` and ``hclk`` pins
@@ -241,8 +242,9 @@ With these budgets revision A's top of run route-5 meets setup by 7.4 ps
 at SS and hold by 5.7 ps at FF at sign-off in both modes (run
 sign-off-top-5), and flat timing across both levels meets setup by 0.3 ps
 (inside the slice) and hold by 7.2 ps (run route-5). Revision B's top of run
-revb-6 misses setup by 21.5 ps at SS in the flow's own timer, with hold
-met by 8.2 ps at FF, because one slice clock pin arrives late (section 4).
+revb-7 meets setup by 8.4 ps at SS and hold by 2.3 ps at FF at sign-off in
+both modes (run sign-off-top-revb-4), and flat timing meets setup by
+2.9 ps and hold by 2.6 ps (run revb-7).
 
 4. Clocks
 =========
@@ -250,8 +252,8 @@ met by 8.2 ps at FF, because one slice clock pin arrives late (section 4).
 The two clocks are asynchronous, and every crossing between them lies
 inside the block. Their pins are listed below. The capacitance and the
 largest input transition that the model accepts are read from revision A's
-slow timing model (route-5 layout). Revision B's ``hclk`` pin has 8.07 fF
-in its slow model (revb-6 layout).
+slow timing model (route-5 layout). Revision B's ``hclk`` pin has 8.38 fF
+in its slow model (revb-7 layout).
 
 ========== ================================ ===== ========= ======= ============== ========== ==========
 Pin        Place                            Layer Function  Shift   Uncertainty,   Pin cap.   Largest
@@ -278,10 +280,9 @@ are listed below, midway between early and late arrival at the pin, in
 the functional mode. The shift mode gives the same figures. Each slice's
 own registers follow its clock pin by its insertion delay, about 220 ps at
 SS and 147 ps at FF. Revision A's figures are those of its route-5 layout
-and revision B's those of its revb-6 layout. In revision B every slice
-clock pin has a buffer of its own beside it, and the wire that feeds
-``u_slice4``'s buffer was routed 355 um long for a 129 um run, so that pin
-arrives 58 ps after the mean and revision B misses the window.
+and revision B's those of its revb-7 layout. In revision B every slice
+clock pin has a buffer of its own beside it, and the two slices of the
+west column are fed from the trunk's west arm in the central channel.
 
 ============================================ ======== =================== =================== ========
 Group                                        Revision SS, mean and skew   FF, mean and skew   Run
@@ -289,18 +290,19 @@ Group                                        Revision SS, mean and skew   FF, me
 Port registers of the top                    A        601.0 ps, 31.9 ps   408.2 ps, 33.4 ps   route-5
 Slice clock pins                             A        371.1 ps, 28.5 ps   255.9 ps, 28.2 ps   route-5
 Port registers of both levels                A        590.1 ps, 52.6 ps   401.5 ps, 47.9 ps   route-5
-Port registers of the top                    B        573.0 ps, 26.8 ps   388.5 ps, 20.5 ps   revb-6
-Slice clock pins                             B        351.5 ps, 84.1 ps   246.3 ps, 81.9 ps   revb-6
-Port registers of both levels                B        572.2 ps, 106.9 ps  391.0 ps, 100.3 ps  revb-6
+Port registers of the top                    B        569.8 ps, 24.8 ps   386.3 ps, 20.8 ps   revb-7
+Slice clock pins                             B        336.6 ps, 22.1 ps   234.9 ps, 22.3 ps   revb-7
+Port registers of both levels                B        557.4 ps, 48.7 ps   379.7 ps, 39.6 ps   revb-7
 ``clk`` at the budget reference register     A        604.3 ps            411.2 ps            route-5
 ``hclk`` at the budget reference register    A        114.0 ps            73.4 ps             route-5
 ============================================ ======== =================== =================== ========
 
 In revision A every pin of these groups lies within 34 ps of its group's
 mean, the worst by 30.5 ps (a port register of ``u_slice0`` in the group of
-both levels, at SS). Revision B misses the window by up to 35 ps (a port
-register of ``u_slice4``, 69.0 ps from the mean at SS). The timing models hold the insertion delay in
-their arcs, so the integrator balances ``clk`` only to the pin.
+both levels, at SS). In revision B the worst lies 27.2 ps from its mean
+(a port register of the front end in the group of both levels, at SS). The
+timing models hold the insertion delay in their arcs, so the integrator
+balances ``clk`` only to the pin.
 
 5. Resets
 =========
@@ -375,11 +377,11 @@ Bits         Clock     Chain
 
 The project's scan check shifted through all 40 chains, 129,057 flops, on
 the final netlists of run route-5. Revision B keeps revision A's chains and
-their order (runs revb-1 to revb-5), and the same check shifted through all
-40 chains, 128,994 flops, on its revb-5 layout (run revb-5). In the shift
+their order (runs revb-1 to revb-7), and the same check shifted through all
+40 chains, 129,057 flops, on its revb-7 layout (run revb-7). In the shift
 mode flat timing met setup by 199.1 ps at SS and hold by 7.2 ps at FF on
-revision A's route-5 layout, and setup by 198.3 ps and hold by 4.0 ps on
-revision B's revb-5 layout.
+revision A's route-5 layout, and setup by 170.4 ps and hold by 2.6 ps on
+revision B's revb-7 layout.
 
 7. Power
 ========
@@ -400,10 +402,8 @@ Figure                                          Power              Run
 Slice, on the workload                          93.6 mW            sign-off-slice-7
 Whole block, revision A, route-5 layout         784.8 mW           sign-off-top-5
 Slice, revision B, on the workload              94.1 mW            sign-off-slice-revb-4
-Whole block, revision B, revb-5 layout          788.0 mW           sign-off-top-revb-3 (before the repair)
+Whole block, revision B, revb-7 layout          789.4 mW           sign-off-top-revb-4
 =============================================== ================== ================================
-
-The revb-5 layout was built before the top-level RTL repair.
 
 The static IR-drop limit is 3% of the supply on each rail, shared equally
 between the two levels, 1.5% inside a slice and 1.5% at the top, because
@@ -422,11 +422,10 @@ Before run grid-1 aligned the M7 pairs with the slices' centre lines, the
 top's drop was 2.06% on VDD and 2.11% on VSS (run sign-off-top-3). The
 top's drop is set by the via array and the short M6 stub at each slice's
 centre, about 3 mA each. Revision B's slice drops 0.72% on VDD and 0.74%
-on VSS (run sign-off-slice-revb-4). Its top dropped 1.25% on VDD and 2.19%
-on VSS on the revb-5 layout (run sign-off-top-revb-3), so VSS misses the top's 1.5% share at a
-cluster of clock buffers on the east edge of the channel between
-``u_slice0`` and ``u_slice1``, and the sum on VSS is 2.93%, under 3% but
-not within the shares.
+on VSS (run sign-off-slice-revb-4), and its top 0.95% on VDD and 1.24%
+on VSS on the revb-7 layout (run sign-off-top-revb-4), at the clock
+buffers on the east edge of the channel between ``u_slice0`` and
+``u_slice1``. The sums are 1.66% and 1.99%.
 
 8. Throughput
 =============
@@ -472,6 +471,10 @@ the run behind each.
      - Closed. SIGNOFF PASS with setup +7.4 ps, hold +5.7 ps, IR drop
        1.10% and 1.29%, and block power 784.8 mW.
      - sign-off-top-5
+   * - Whole sign-off run of revision B's top on the repaired RTL
+     - Closed. SIGNOFF PASS with setup +8.4 ps, hold +2.3 ps, IR drop
+       0.95% and 1.24%, and block power 789.4 mW.
+     - sign-off-top-revb-4
    * - Placed timing of the top
      - -91.3 ps at SS in the placement stage, against -35 ps. The routed
        top closes.
@@ -489,18 +492,13 @@ the run behind each.
        within 1.8 ps of sign-off is proposed and not applied.
      - route-2, timer-1
    * - CPU time of the testbench
-     - The twelve runs took 53 s, against the 40 s budget.
-     - sign-off-slice-7
-   * - Revision B
-     - Rebuilt from revision A's route-5 netlists with buffering and sizing
-       only, with the same pins. Its top misses setup by 21.5 ps in the
-       flow, because ``u_slice4``'s clock pin arrives 58 ps after the mean
-       of the slice clock pins. Its slice passes its whole run on the
-       repaired RTL. Its top has had no whole run on it. Before the repair
-       its top failed static IR drop on VSS (2.19% against the 1.5% share)
-       and the port buffer check on ``scan_out[39]``, which are not mended.
-       Revision B is not signed off.
-     - revb-6, sign-off-slice-revb-4, sign-off-top-revb-3
+     - The twelve runs took 53 s with the machine shared with layout runs,
+       against the 40 s budget, and 37.3 s with it otherwise idle.
+     - sign-off-slice-7, sign-off-top-revb-4
+   * - Hold margin of revision B's top
+     - 2.3 ps at FF on a scan path between two dispatch record registers,
+       against revision A's 5.7 ps. It meets the limit.
+     - sign-off-top-revb-4
    * - Revision B in continuous integration
      - Continuous integration builds revision A only. Revision B is built
        with ``make REVISION=b`` after revision A.

@@ -696,6 +696,9 @@ Top placement start        none                 revision A's final   its own pla
 Slice clock pins of the    on the tree's        leaf beside its      a long shared branch clocked
 top                        leaves               driver, own buffer   u_slice4 45 ps late (run
                                                 beside the pin       revb-3)
+Column 0 slice clock pins  as the other slices  leaf on the trunk's  the west region's edge left
+of the top                                      west arm, in the     u_slice4's feed no straight
+                                                channel              track (run revb-6)
 Record strips of the top   8.0 um               9.5 um               record pins 12% closer, same
                                                                      register density (run revb-1)
 Slice routed repair        keeps hold buffers   takes out surplus    a payload bank input kept 54 ps

@@ -91,6 +91,9 @@ sign-off  vfu_top      sign-off   +7.4             n/a                +5.7   n/a
 revb-6    vfu_top      route      -145.2           -8,860             -38.5  see r.   0     see record       commit 17a1efe, revision B
 sign-off  vfu_slice    sign-off   +7.9             n/a                +6.9   n/a      0     10,330           revb-6 slice, whole run, SIGNOFF PASS
 revb-6    vfu_top      repair     -21.5            -1,481             +8.2   n/a      0     see record       commit 17a1efe, revision B, three rounds
+revb-7    vfu_top      route      -31.6            -873               +3.7   3 edges  0     see record       commit 34777e9, revision B
+revb-7    vfu_top      repair     +8.1             0                  +2.6   n/a      0     see record       commit 34777e9, revision B, three rounds
+sign-off  vfu_top      sign-off   +8.4             n/a                +2.3   n/a      0     13,414           revb-7 top, whole run, SIGNOFF PASS
 ========= ============ ========== ================ ================== ====== ======== ===== ================ ==========================
 
 The records of these runs are in this folder: ``synth_1.rst``,
@@ -105,4 +108,5 @@ The records of these runs are in this folder: ``synth_1.rst``,
 ``signoff_slice_revb_2.rst``, ``signoff_top_revb.rst``, ``revb_4.rst``,
 ``revb_5.rst``, ``signoff_slice_revb_3.rst``, ``signoff_top_revb_3.rst``,
 ``mutants_slice_4.rst``, ``route_5.rst``, ``signoff_slice_7.rst``,
-``revb_6.rst``, ``signoff_top_5.rst`` and ``signoff_slice_revb_4.rst``.
+``revb_6.rst``, ``signoff_top_5.rst``, ``signoff_slice_revb_4.rst``,
+``revb_7.rst`` and ``signoff_top_revb_4.rst``.

@@ -64,16 +64,16 @@ vfu_top_revb,bench_latency_cycles,27
 vfu_top_revb,bench_pixels_per_lane_cycle,0.8266
 vfu_top_revb,bench_split_rate,0.2961
 vfu_top_revb,bench_stall_share,0.5865
-vfu_top_revb,cell_area_um2,13137.4
+vfu_top_revb,cell_area_um2,13414.3
 vfu_top_revb,core_area_um2,345781
 vfu_top_revb,die_area_um2,347169
-vfu_top_revb,excepted_endpoints,1462
-vfu_top_revb,exceptions,16
-vfu_top_revb,hold_slack_ns,0.005075
-vfu_top_revb,max_delays_ns,5.6896
+vfu_top_revb,excepted_endpoints,1474
+vfu_top_revb,exceptions,17
+vfu_top_revb,hold_slack_ns,0.00234
+vfu_top_revb,max_delays_ns,7.0688
 vfu_top_revb,period_ns,0.6896
-vfu_top_revb,power_mw,788.048
-vfu_top_revb,setup_slack_ns,0.013642
-vfu_top_revb,synth_cells,65194
-vfu_top_revb,timed_endpoints,85522
-vfu_top_revb,wire_length_um,1.05271e+06
+vfu_top_revb,power_mw,789.389
+vfu_top_revb,setup_slack_ns,0.008354
+vfu_top_revb,synth_cells,65503
+vfu_top_revb,timed_endpoints,85802
+vfu_top_revb,wire_length_um,1.0655e+06
